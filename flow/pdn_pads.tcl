@@ -84,12 +84,60 @@ proc via_array { block tech rect } {
   list $via [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }]
 }
 
+# TopVia2 arrays in the free spans of a rectangle: the grid's own vias where its
+# TopMetal2 stripes cross the ring are kept, and a second array over them, off by
+# a fraction of the pitch, would break the cut width and spacing rules (TV2.a, TV2.b)
+proc via_arrays_clear { block tech rect side } {
+  lassign $rect x1 y1 x2 y2
+  set margin 1060
+  set along_x [expr { $side in {south north} }]
+  set lo [expr { $along_x ? $x1 : $y1 }]
+  set hi [expr { $along_x ? $x2 : $y2 }]
+  set blocked {}
+  foreach box $::pdn_pad_tv2_boxes {
+    if { [overlaps $box $rect] } {
+      lassign $box bx1 by1 bx2 by2
+      if { $along_x } {
+        lappend blocked [list [expr { $bx1 - $margin }] [expr { $bx2 + $margin }]]
+      } else {
+        lappend blocked [list [expr { $by1 - $margin }] [expr { $by2 + $margin }]]
+      }
+    }
+  }
+  set arrays {}
+  set start $lo
+  foreach span [concat [lsort -integer -index 0 $blocked] [list [list $hi $hi]]] {
+    lassign $span span_lo span_hi
+    set end [expr { min($span_lo, $hi) }]
+    # room for one cut and its enclosure on both sides
+    if { $end - $start >= 1900 } {
+      if { $along_x } {
+        lappend arrays [via_array $block $tech [list $start $y1 $end $y2]]
+      } else {
+        lappend arrays [via_array $block $tech [list $x1 $start $x2 $end]]
+      }
+    }
+    set start [expr { max($start, $span_hi) }]
+  }
+  incr ::pdn_pad_tv2_skipped [llength $blocked]
+  return $arrays
+}
+
 # ring segments and existing supply shapes
 set shapes {}
+set ::pdn_pad_tv2_boxes {}
+set ::pdn_pad_tv2_skipped 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
       if { [$wire isVia] } {
+        set via [$wire getBlockVia]
+        if { $via eq "NULL" } {
+          set via [$wire getTechVia]
+        }
+        if { $via ne "NULL" && [[$via getTopLayer] getName] eq "TopMetal2" } {
+          lappend ::pdn_pad_tv2_boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
         continue
       }
       lappend shapes [list $net_name [$wire getTechLayer] [$wire getWireShapeType] \
@@ -187,17 +235,21 @@ foreach {net_name master_name pin_name} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPa
     set ring_rect [side_rect $side $box [expr { $ring_depth - [expr { $side in {south north} ? $ry2 - $ry1 : $rx2 - $rx1 }] }] \
       $ring_depth [expr { $middle - $half }] [expr { $middle + $half }]]
     if { $link_layer ne $pin_layer } {
-      odb::dbSBox_create $swire {*}[via_array $block $tech $pin_rect] STRIPE
+      foreach array [via_arrays_clear $block $tech $pin_rect $side] {
+        odb::dbSBox_create $swire {*}$array STRIPE
+      }
     }
     if { $link_layer ne $ring_layer } {
-      odb::dbSBox_create $swire {*}[via_array $block $tech $ring_rect] STRIPE
+      foreach array [via_arrays_clear $block $tech $ring_rect $side] {
+        odb::dbSBox_create $swire {*}$array STRIPE
+      }
     }
     incr links
     puts [format "pdn: %s linked to the %s ring on %s, %.1f um wide" [$inst getName] $net_name \
       [$link_layer getName] [ord::dbu_to_microns [expr { 2 * $half }]]]
   }
 }
-puts "pdn: $links pad links"
+puts "pdn: $links pad links, $::pdn_pad_tv2_skipped grid TopVia2 arrays left in place under them"
 
 # every supply pin on its net and both nets connected
 global_connect
