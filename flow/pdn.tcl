@@ -22,6 +22,48 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 75.6 -offset 20.0 \
   -extend_to_core_ring
+
+# The rails stop at each macro's halo, so a rail end far from the nearest
+# strap is fed from one side only and drops about four times as much as a
+# rail between two straps. An extra strap pair goes just outside any halo
+# edge with no strap of the regular pitch within 20 um of it.
+set block [ord::get_db_block]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set halo $::env(MACRO_HALO_UM)
+set edges {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend edges [list left [expr { [ord::dbu_to_microns [$box xMin]] - $halo }]]
+    lappend edges [list right [expr { [ord::dbu_to_microns [$box xMax]] + $halo }]]
+  }
+}
+set regular {}
+for { set x [expr { $core_x + 20.0 - 3.0 }] } { $x < [ord::dbu_to_microns [[$block getCoreArea] xMax]] } \
+  { set x [expr { $x + 75.6 }] } {
+  lappend regular $x
+}
+foreach edge [lsort -unique $edges] {
+  lassign $edge side edge_x
+  # pair from x to x + 16, both straps on the rails' side of the edge
+  set pair_x [expr { $side eq "left" ? $edge_x - 18.0 : $edge_x + 2.0 }]
+  set fed 0
+  foreach x $regular {
+    set inside [expr { $side eq "left" ? $edge_x - ($x + 16.0) : $x - $edge_x }]
+    if { $inside >= 0.0 && $inside <= 20.0 } {
+      set fed 1
+    }
+    # a regular pair across the edge pushes the extra pair inward, 4 um clear of it
+    if { $x < $pair_x + 20.0 && $x + 16.0 > $pair_x - 4.0 } {
+      set pair_x [expr { $side eq "left" ? $x - 20.0 : $x + 20.0 }]
+    }
+  }
+  if { !$fed } {
+    add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 75.6 \
+      -offset [expr { $pair_x + 3.0 - $core_x }] -number_of_straps 1 -extend_to_core_ring
+    puts [format "pdn: strap pair at %.1f um beside the %s halo edge at %.1f um" $pair_x $side $edge_x]
+  }
+}
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 4.0 -pitch 75.6 -offset 20.0 \
   -extend_to_core_ring
 
