@@ -135,7 +135,10 @@ Each side has at least one VDD and one VSS pad. The east and north sides,
 nearest the SRAM column that draws three quarters of the core current under
 BIST, carry three of the five VDD and three of the five VSS pads, and their
 IOVDD and IOVSS pads sit beside the egress groups, which hold the 30 mA
-output drivers. spi_miso uses a 16 mA driver.
+output drivers. spi_miso uses a 30 mA driver as well. Launched on the falling edge against a
+40 ns output delay, it has under 5 ns for the pad into the board's 10 pF once
+the clock latency and the 3 ns uncertainty are taken, and the 16 mA driver
+took 4.1 ns at the slow corner.
 
 Ingress links 0 and 1 enter on the west and 2 and 3 on the south. Egress
 links 0 and 1 leave on the east, and 2 and 3 on the north, where link 2

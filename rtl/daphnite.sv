@@ -371,7 +371,7 @@ module daphnite
     .p2c (test_mode_core)
   );
 
-  (* keep *) sg13g2_IOPadOut16mA u_pad_spi_miso (
+  (* keep *) sg13g2_IOPadOut30mA u_pad_spi_miso (
     .pad (spi_miso),
     .c2p (spi_miso_core)
   );
