@@ -60,13 +60,63 @@ Every reset synchronizer is bypassed, so each reset pad drives its flip-flops
 directly and asynchronously. The synchronized link and SPI resets seen by
 the core follow rst_link_n and rst_spi_n, the FIFO core-side reset follows
 rst_core_n and rst_link_n, and the SPI transfer state follows rst_spi_n in
-place of spi_cs_n. The tester must hold the three reset pads high during
-shift and capture, or pulse them low to test the reset paths.
+place of spi_cs_n. The tester must hold the three reset pads high for the
+whole of shift. In capture it may hold them high or pulse them low to test
+the reset paths, and a reset pad then changes within the window of every
+other input (see `Tester timing`_).
 
 Every clock gate (sg13g2_slgcp_1) is opened by the scan enable on its SCE
 pin, so every gate is open during shift. The gates of the core and SPI
 units are also open while their own reset is low. In capture the gates
 follow their functional enables.
+
+
+Tester timing
+=============
+
+The tester runs clk_core at 40 ns in shift and capture. Every input other
+than test_mode and spi_mosi changes between 0 and 10 ns after a rising edge
+of clk_core at its pin. Every output must be valid 10 ns before the next
+rising edge and must not change before that edge. These windows are the
+port budgets of the sign-off limits for the test modes, and the shift and
+capture constraints give them to every port except as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Port or pin
+     - Mode
+     - Constraint
+   * - rst_core_n, rst_link_n, rst_spi_n
+     - shift
+     - held at 1 by case analysis, because the tester holds them high
+   * - rst_core_n, rst_link_n, rst_spi_n
+     - capture
+     - timed against clk_core like every other input
+   * - egI_clk
+     - shift, capture
+     - a clock generated from the clk_core pad, not strobed as data
+   * - D of every scan flip-flop
+     - shift
+     - false path, because SCE is 1
+   * - SCD of every scan flip-flop
+     - capture
+     - false path, because SCE is 0
+
+In test mode egI_clk carries the clk_core pad clock through the egress clock
+tree and the output pad. The tester does not compare it, and it strobes the
+scan outputs on egI_data against its own clk_core, never against egI_clk.
+
+The two false paths follow from the scan flip-flop itself, which loads
+``SCE ? SCD : D`` on the rising edge of CLK. The kit's Liberty gives the
+setup and hold checks of D and SCD without a condition on SCE, so the timer
+would otherwise check the input that is not selected. The case analysis on
+test_mode and spi_mosi holds scan_enable, and with it every SCE pin, at 1 in
+shift and at 0 in capture, and ``make scan-shift`` fails if any SCE pin is
+not on scan_enable. The spare flip-flops are the only scan flip-flops off
+scan_enable, and every input of a spare is tied. Paths that end on D are
+therefore timed in capture only, and paths that end on SCD in shift only.
 
 
 Scan enable
