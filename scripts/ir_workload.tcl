@@ -23,24 +23,62 @@ if { [info exists env(IR_SPEF)] && $env(IR_SPEF) ne "" } {
   set parasitics "placement estimate"
 }
 
-# activity: the clocks from the sdc, every other net at one rate per clock cycle
-set_power_activity -global -activity $activity -duty 0.5
-report_power
-
-# every instance at the scaled power
-set block [ord::get_db_block]
-set total 0.0
-foreach inst [get_cells *] {
-  set power [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
-  if { [string match -nocase "*n*" $power] } {
-    error "power of [get_full_name $inst] is $power"
-  }
-  set scaled [expr { $scale * $power }]
-  set_pdnsim_inst_power -inst [get_full_name $inst] -power $scaled
-  set total [expr { $total + $scaled }]
+# activity, as a density on the clk_core period
+# set_power_activity -activity divides by the shortest clock period, which is 0
+# for the generated egress clocks until the timer has run, so every internal
+# power came out NaN
+if { ![string is double -strict $activity] || $activity <= 0 } {
+  error "activity $activity is not a positive number"
 }
-puts [format "ir-workload: %.2f mW at %.2f times, activity %s per cycle (an estimate, not a simulation), %s parasitics" \
-  [expr { 1e3 * $total }] $scale $activity $parasitics]
+set core_period [get_property [get_clocks clk_core] period]
+set_power_activity -global -density [expr { $activity / $core_period }] -duty 0.5
+report_power
+foreach clock [all_clocks] {
+  if { !([get_property $clock period] > 0) } {
+    error "clock [get_name $clock] has no period"
+  }
+}
+
+proc finite { value } {
+  expr { [string is double -strict $value] && ![string match -nocase "*n*" $value] }
+}
+
+# power of every instance
+# i/o cells stay off the core grid: they take vdd from the pad ring's own rail,
+# which meets the supply pads by abutment, and nearly all of their power is on
+# iovdd (output drivers and the 3.3 V board load)
+set block [ord::get_db_block]
+set core_power 0.0
+set pad_power 0.0
+set instances {}
+foreach inst [get_cells *] {
+  set name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  if { [get_property $inst liberty_cell] eq "" } {
+    set db_master [[sta::sta_to_db_inst $inst] getMaster]
+    if { [$db_master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST PAD_SPACER} } {
+      error "$name ($master) has no Liberty model"
+    }
+    continue
+  }
+  lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage power
+  foreach group {internal switching leakage power} {
+    if { ![finite [set $group]] } {
+      error "$group power of $name ($master) is [set $group]"
+    }
+  }
+  set db_inst [sta::sta_to_db_inst $inst]
+  if { [[$db_inst getMaster] isPad] } {
+    set pad_power [expr { $pad_power + $power }]
+    lappend instances $db_inst $power 0.0
+  } else {
+    set core_power [expr { $core_power + $power }]
+    lappend instances $db_inst $power [expr { $scale * $power }]
+  }
+}
+puts [format "ir-workload: %.2f mW at %.2f times (%.2f mW core, %.2f mW of I/O cells left off the grid), activity %s per clk_core cycle (an estimate, not a simulation), %s parasitics" \
+  [expr { 1e3 * $scale * $core_power }] $scale [expr { 1e3 * $core_power }] [expr { 1e3 * $pad_power }] \
+  $activity $parasitics]
 
 # feed points on each supply pad's link, the only sources
 proc pad_sources { block net_name pad_master } {
@@ -76,20 +114,66 @@ proc pad_sources { block net_name pad_master } {
   return $sources
 }
 
-set results {}
+proc worst_drop { voltage_file supply } {
+  set file [open $voltage_file r]
+  set worst 0.0
+  set nodes 0
+  while { [gets $file line] >= 0 } {
+    set voltage [lindex [split $line ,] end]
+    if { ![string is double -strict [string trim $voltage]] } {
+      continue
+    }
+    set worst [expr { max($worst, abs($supply - $voltage)) }]
+    incr nodes
+  }
+  close $file
+  if { $nodes == 0 } {
+    error "no node voltages in $voltage_file"
+  }
+  return $worst
+}
+
+set_pdnsim_net_voltage -net VDD -voltage $supply_v
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach { net_name pad_master } {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
   set sources [pad_sources $block $net_name $pad_master]
   if { [llength $sources] != 5 } {
     error "[llength $sources] $net_name pads, expected 5"
   }
-  set vsrc $env(IR_WORK)/$net_name.vsrc
-  set file [open $vsrc w]
+  set vsrc($net_name) $env(IR_WORK)/$net_name.vsrc
+  set file [open $vsrc($net_name) w]
   foreach source $sources {
     puts $file [format "%.3f, %.3f, 30, %.2f" {*}$source [expr { $net_name eq "VDD" ? $supply_v : 0.0 }]]
   }
   close $file
-  set_pdnsim_net_voltage -net $net_name -voltage [expr { $net_name eq "VDD" ? $supply_v : 0.0 }]
-  analyze_power_grid -net $net_name -vsrc $vsrc -voltage_file $env(IR_WORK)/$net_name.voltage.csv
-  lappend results $net_name $env(IR_WORK)/$net_name.voltage.csv
+}
+
+# how psm combines its own power with set_pdnsim_inst_power
+# this psm adds the user figure to the power it takes from sta for the same
+# instance instead of replacing it, so a solve with every user figure at zero
+# still shows the sta drop; each instance then gets its target less its sta
+# power, and psm's Total power line shows only that difference
+foreach { db_inst power target } $instances {
+  set_pdnsim_inst_power -inst [$db_inst getName] -power 0.0
+}
+analyze_power_grid -net VDD -vsrc $vsrc(VDD) -voltage_file $env(IR_WORK)/VDD.zero.csv
+set zero_drop [worst_drop $env(IR_WORK)/VDD.zero.csv $supply_v]
+set adds [expr { $zero_drop > 1e-6 }]
+puts [format "ir-workload: solver %s user power, %.3f mV with every user figure at zero" \
+  [expr { $adds ? "adds" : "replaces" }] [expr { 1e3 * $zero_drop }]]
+
+foreach { db_inst power target } $instances {
+  set_pdnsim_inst_power -inst [$db_inst getName] -power [expr { $adds ? $target - $power : $target }]
+}
+
+# the figures, one report for each net
+puts "ir-workload: analysis"
+set results {}
+foreach net_name {VDD VSS} {
+  set voltage_file $env(IR_WORK)/$net_name.voltage.csv
+  analyze_power_grid -net $net_name -vsrc $vsrc($net_name) -voltage_file $voltage_file
+  puts [format "ir-workload: %s worst drop %.6f V from %s" $net_name \
+    [worst_drop $voltage_file [expr { $net_name eq "VDD" ? $supply_v : 0.0 }]] $voltage_file]
+  lappend results $net_name $voltage_file
 }
 puts "ir-workload: results $results"
