@@ -41,8 +41,13 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 # synthesis
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
-# input pads would otherwise serve ABC as buffers
-export DONT_USE_CELLS = sg13g2_IOPad*
+# input pads would otherwise serve ABC as buffers; the repairs strung chains of
+# sg13g2_buf_1 on long reset and select nets, with 0.9 to 1.7 ns slews after
+# routing, so the smallest buffer they may take is sg13g2_buf_2
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_buf_1
+
+# the flow's wire and via estimates, with the sign-off extraction's via resistance
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # floorplan, pad ring, scan mapping, macros and grid
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -56,8 +61,10 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export DONT_BUFFER_PORTS = 1
 
-# die side in um, empty until RTL freeze so that floorplan.tcl derives it
-export DIE_SIDE_UM ?=
+# die side in um, fixed at RTL freeze: 52% starting utilization with the tie
+# cells counted (1,724,735 um2 of cells and macros at the floorplan of the
+# frozen RTL); empty, floorplan.tcl derives it from the netlist without ties
+export DIE_SIDE_UM ?= 2580
 export CORE_UTILIZATION_TARGET = 52
 
 # placement; the pads fix every port, so the flow skips its placement without
@@ -65,7 +72,9 @@ export CORE_UTILIZATION_TARGET = 52
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export SCAN_STITCH_TCL = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 0
+# timing-driven, so that the crossbar nets from the scheduler to the output
+# units are weighted before routing detours lengthen them
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # test nets repaired with test_mode free, then setup repair after detailed

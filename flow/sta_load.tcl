@@ -27,7 +27,7 @@ if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
 
-source $platform_dir/setRC.tcl
+source $flow_dir/set_rc.tcl
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
@@ -35,13 +35,37 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+
+# routed wires are extracted with the sign-off extraction's via resistance and
+# its corner scaling of wire capacitance; the extracted values reach timing only
+# through a SPEF file
 if { [info exists ::env(SPEF)] } {
   read_spef $::env(SPEF)
   set parasitics "spef $::env(SPEF)"
 } elseif { $routed } {
+  foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  set parasitics extracted
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set spef_file [file join [expr { [info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp" }] sta_load_[pid].spef]
+  write_spef $spef_file
+  set scale [expr { $corner eq "slow" ? 1.12 : 0.88 }]
+  set in [open $spef_file]
+  set text [read $in]
+  close $in
+  if { ![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] } {
+    error "no C_UNIT line in $spef_file"
+  }
+  set out [open $spef_file w]
+  puts -nonewline $out $text
+  close $out
+  read_spef $spef_file
+  file delete $spef_file
+  set parasitics "extracted, wire capacitance x $scale"
+} elseif { [grt::have_routes] } {
+  estimate_parasitics -global_routing
+  set parasitics "global routing"
 } else {
   estimate_parasitics -placement
   set parasitics placement
