@@ -25,7 +25,7 @@ STAGE_INPUTS_synth = $(FLOW_DIR)/config.mk $(sort $(wildcard $(RTL_DIR)/*.sv)) $
 STAGE_INPUTS_floorplan = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_DIR)/, \
   floorplan.tcl pads.tcl scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl pdn_pads.tcl \
   tracks.tcl fastroute.tcl)
-STAGE_INPUTS_place = $(FLOW_DIR)/config.mk $(FLOW_DIR)/global_place_post.tcl \
+STAGE_INPUTS_place = $(FLOW_DIR)/config.mk $(FLOW_DIR)/set_rc.tcl $(FLOW_DIR)/global_place_post.tcl \
   $(FLOW_DIR)/resize_pre.tcl $(FLOW_DIR)/place_repair.tcl \
   $(wildcard $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl)
 STAGE_INPUTS_cts = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_pre.tcl \
@@ -33,10 +33,12 @@ STAGE_INPUTS_cts = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_
 STAGE_INPUTS_grt = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/fastroute.tcl \
   $(wildcard $(FLOW_DIR)/grt_*.tcl)
 STAGE_INPUTS_route = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/route_*.tcl)
+STAGE_INPUTS_eco = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_DIR)/, eco_timing.tcl set_rc.tcl \
+  fastroute.tcl sdc/flow.sdc)
 STAGE_INPUTS_final = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/final_*.tcl) \
   $(wildcard $(FLOW_DIR)/gds_*.py)
 
-.PHONY: synth floorplan place cts grt route final timing clocks check-floorplan layout-png \
+.PHONY: synth floorplan place cts grt route eco final timing clocks check-floorplan layout-png \
   clean-flow flow-force
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -44,7 +46,8 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_route_base.odb
+eco: $(FLOW_RESULTS)/5_eco.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_STAMPS)/%.sum: flow-force
@@ -74,10 +77,20 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sum
+$(FLOW_RESULTS)/5_route_base.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sum
+# repair on the extracted routed database, then the flow's final steps read it as 5_route.odb
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route_base.odb $(FLOW_STAMPS)/eco.sum
+	ECO_IN=$< ECO_SDC=$(FLOW_RESULTS)/5_route.sdc ECO_OUT=$@ ECO_WORK=$(FLOW_WORK)/eco \
+	  ECO_THREADS=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -no_init -exit $(FLOW_DIR)/eco_timing.tcl > $(FLOW_WORK)/eco.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }
+	grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/eco.log
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_STAMPS)/final.sum
 	$(ORFS) do-final
 	cp $@ $(FLOW_RESULTS)/6_final_pre_eco.odb
 	ECO_IN=$(FLOW_RESULTS)/6_final_pre_eco.odb ECO_OUT=$@ openroad -no_init -exit $(FLOW_DIR)/eco_connect.tcl
