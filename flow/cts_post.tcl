@@ -151,9 +151,75 @@ foreach output $::forwarded_clock_pads {
 }
 estimate_parasitics -placement
 
-# repair at both corners; the egress ports are judged one corner at a time instead,
-# because a forwarded clock's latency mixes the corners in this session
-set_false_path -to [get_ports {eg*_data[*] eg*_frame}]
+# In test mode every domain runs from clk_core through its clock multiplexer,
+# and the tree builder hangs the multiplexer's clk_core input on a leaf, so each
+# domain's own tree came on top of the whole clk_core tree (2.2 ns of port skew
+# in shift). Each test input gets a buffer of its own, fed from the clk_core
+# tree net whose arrival puts the domain's registers at the mean of the
+# clk_core registers.
+proc ::mean_arrival { clock } {
+  sta::find_timing
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    set total [expr { $total + [$path arrival] * 1e9 }]
+    incr count
+  }
+  return [expr { $total / $count }]
+}
+set core_mean [::mean_arrival clk_core]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![regexp {u_clock_reset\.(u_link|u_spi|g_in_clock\\?\[(\d)\\?\]\.u_in)_clock_mux\.u_cell$} $name -> unit index] } {
+    continue
+  }
+  set clock [expr { $unit eq "u_link" ? "clk_link" : $unit eq "u_spi" ? "spi_sclk" : "in${index}_clk" }]
+  set test_pin [$inst findITerm A1]
+  set mux_delay [expr { [::pin_arrival [$inst findITerm X]] - [::pin_arrival [$inst findITerm A0]] }]
+  set below [expr { [::mean_arrival $clock] - [::pin_arrival [$inst findITerm X]] }]
+  set candidates {}
+  foreach candidate [::tree_nets [$test_pin getNet]] {
+    lassign $candidate net arrival loads
+    if { $loads < 8 } {
+      lappend candidates [list $net $arrival]
+    }
+  }
+  set suffix [string map {. _ [ _ ] _ \\ {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_test_$suffix]
+  set branch [odb::dbNet_create $block clknet_test_$suffix]
+  $branch setSigType CLOCK
+  $test_pin disconnect
+  $test_pin connect $branch
+  [$buffer findITerm X] connect $branch
+  $buffer setPlacementStatus PLACED
+  lassign [$test_pin getAvgXY] ok mux_x mux_y
+
+  # the eight earliest taps are tried, with the buffer halfway along the wire
+  set best ""
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 7] {
+    set tap [lindex $candidate 0]
+    lassign [[$tap getFirstOutput] getAvgXY] ok tap_x tap_y
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+    $buffer setLocation [expr { ($tap_x + $mux_x) / 2 }] [expr { ($tap_y + $mux_y) / 2 }]
+    estimate_parasitics -placement
+    set domain [expr { [::pin_arrival $test_pin] + $mux_delay + $below }]
+    if { $best eq "" || abs($domain - $core_mean) < abs([lindex $best 1] - $core_mean) } {
+      set best [list $tap $domain [$buffer getLocation]]
+    }
+  }
+  lassign $best tap domain location
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $tap
+  $buffer setLocation {*}$location
+  estimate_parasitics -placement
+  puts [format "cts: %s test clock at %.3f ns from %s, domain registers %.3f ns in test mode against %.3f for clk_core" \
+    $name [::pin_arrival $test_pin] [$tap getName] $domain $core_mean]
+}
+
+# repair at both corners; flow.sdc leaves the egress ports out, since a
+# forwarded clock's latency mixes the corners in this session
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper
@@ -164,4 +230,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 global_connect
-unset_path_exceptions -to [get_ports {eg*_data[*] eg*_frame}]
