@@ -18,9 +18,9 @@ include flow/flow.mk
 NUM_CORES := $(THREADS)
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 
-# bench and mutants on the rtl
+# bench, mutants and coverage on the rtl
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # what every landing runs: the rtl checks, the flow through placement, the
 # constraints on the placed database and the floorplan targets

@@ -77,3 +77,24 @@ Not checked
 Timing with global-route parasitics at one corner: read_guides gives the
 router's guides but no parasitics (GRT-0008), so the table uses placement
 parasitics.
+
+Global-route parasitics, measured later
+---------------------------------------
+
+``flow/sta_load.tcl`` now estimates parasitics from the global routes
+saved in the database (``estimate_parasitics -global_routing``), with the
+via resistance of the sign-off extraction. On the same grt-01 database,
+slow corner:
+
+::
+
+   sta: 5_1_grt.odb, slow corner, global routing parasitics, propagated clocks
+   clk_core                     -0.369        -1.46       12       0.28        0
+   spi_sclk                     -0.278       -0.278        1      0.389        0
+
+So clk_core already missed by 0.37 ns at global route, and the placement
+figures above hid it. After detailed routing the extracted miss grew to
+2.90 ns (signoff-00). On the long nets of those paths the extracted wire
+capacitance was 1.5 to 1.75 times the global-route estimate, since the
+detailed router detoured them in the congested channel west of the banks,
+while over all nets above 0.1 pF the median ratio was 1.12.
