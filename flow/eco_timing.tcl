@@ -70,25 +70,6 @@ proc report { tag } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -format end -max_count 20
 }
 
-# pins of every net, to find the nets that the repair changed
-proc net_pins { block } {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if { [$net getSigType] ni {SIGNAL CLOCK} } {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 proc cell_places { block } {
   set places [dict create]
   foreach inst [$block getInsts] {
@@ -109,7 +90,6 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-set pins_before [net_pins $block]
 set places_before [cell_places $block]
 
 repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -183,59 +163,26 @@ foreach inst $locked {
 check_placement
 puts "eco: [llength $moved] new or resized cells legalized"
 
-# wires of every net whose pins changed or whose cells moved are routed again
-set changed_cells [dict create]
+# every signal and clock net is routed again on the updated guides: on this
+# database the router takes an incremental pass as a fresh route laid over the
+# old wires (525,613 violations after its first pass), and it cannot read back
+# the extended path ends that it wrote at the srams' off-grid pins (DRT-1010)
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set place [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if { ![dict exists $places_before $name] || [dict get $places_before $name] ne $place } {
-    dict set changed_cells $name 1
+    incr changed
   }
 }
-set pins_after [net_pins $block]
-set rerouted 0
+set unrouted 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if { ![dict exists $pins_after $name] } {
-    continue
-  }
-  set touched [expr { ![dict exists $pins_before $name]
-    || [dict get $pins_before $name] ne [dict get $pins_after $name] }]
-  if { !$touched } {
-    foreach iterm [$net getITerms] {
-      if { [dict exists $changed_cells [[$iterm getInst] getName]] } {
-        set touched 1
-        break
-      }
-    }
-  }
-  if { $touched && [$net getWire] ne "NULL" } {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr unrouted
   }
 }
-puts "eco: [dict size $changed_cells] cells changed, wires of $rerouted nets removed"
-
-# the router stops on the extended path ends that it wrote itself at off-grid
-# pins, mostly the srams' (DRT-1010, read as non-orthogonal wires), so those
-# nets are routed again as well
-set decoder [odb::dbWireDecoder]
-set extended 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    continue
-  }
-  $decoder begin $wire
-  while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
-    if { $opcode == $::odb::dbWireDecoder_POINT_EXT } {
-      odb::dbWire_destroy $wire
-      incr extended
-      break
-    }
-  }
-}
-puts "eco: wires of $extended nets with extended path ends removed"
+puts "eco: $changed cells new, resized or moved; wires of $unrouted nets removed"
 
 # decap back in the free rows before detailed routing, as in the first route
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
