@@ -223,6 +223,9 @@ Power grid
    * - rails
      - Metal1 along the rows, 0.44 um, joined to TopMetal1 by via stacks of
        at most four cut columns
+   * - edge straps
+     - one extra TopMetal1 pair beside each macro halo edge that has no
+       strap of the regular pitch within 20 um on the rails' side
    * - SRAM grid
      - Metal5 horizontal, 4 um per net, 20 um pitch, over each macro,
        joined down to the Metal4 pins VDD!, VDDARRAY! and VSS! and up to
@@ -267,6 +270,16 @@ standard cells by area. The worst drop is 11.8 mV on VDD (1.09%) and
 9.8 mV on VSS (0.91%), and at the macro pins 7.2 mV and 7.7 mV. These
 figures rest on the macro power estimate, not on an activity run; the
 sign-off figure comes from the bench's BIST run.
+
+The rails end at every macro halo. A rail end fed from one side only, up to
+a full strap pitch from its last via stack, drops about four times as much
+as a rail between two straps, and the full-rate analysis of the first
+routed layout found its worst VDD drop on such ends beside the bank column.
+``pdn.tcl`` therefore adds a strap pair just outside any halo edge that no
+regular strap feeds within 20 um. The grid's own TopVia2 arrays where the
+TopMetal2 mesh crosses the TopMetal1 ring stay in place, and the pad links
+leave those spans free of their own arrays, since a second array a fraction
+of the cut pitch away breaks the cut width and spacing rules.
 
 ``pdn_pads.tcl`` ends with global_connect and check_power_grid on VDD and
 VSS, and the flow stops if a supply pin is left unconnected.
@@ -407,7 +420,12 @@ Flow settings
      - 1 and 1, the faster mapping here and no synthesis buffers in the
        area figures
    * - DONT_USE_CELLS
-     - sg13g2_IOPad*, so synthesis never uses an input pad as a buffer
+     - sg13g2_IOPad*, so synthesis never uses an input pad as a buffer, and
+       sg13g2_buf_1, whose chains on long reset and select nets reached
+       0.9 to 1.7 ns slews after routing
+   * - LAYER_PARASITICS_FILE
+     - ``set_rc.tcl``, the platform's wire values with the via resistance
+       of the sign-off extraction (20 ohm a cut on Via1 to Via4)
    * - DONT_BUFFER_PORTS
      - 1, the ports are pads
    * - MIN and MAX_ROUTING_LAYER
@@ -419,7 +437,8 @@ Flow settings
    * - PLACE_DENSITY
      - 0.55
    * - GPL_TIMING_DRIVEN
-     - 0 until the chains are stitched after global placement
+     - 1, so that the crossbar nets into the output units are weighted
+       before routing
    * - PLACE_SETUP_MARGIN
      - 0.2 ns for the setup repair after placement
    * - CTS_CLUSTER_SIZE, CTS_BUF_DISTANCE
