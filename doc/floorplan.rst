@@ -72,8 +72,12 @@ ring's own need, 20 pads of 80 um with a filler site beside each and a
 needs 1,490 um for four pairs with their halos, plus the 150 um north
 clearance and a halo, so 2,408 um of die.
 
-The trial synthesis of the RTL working tree on 24 December gave these
-figures (run ``runs/place-01.rst``):
+The die is fixed at RTL freeze, and the flow then takes it from
+``DIE_SIDE_UM`` in ``flow/config.mk``. The floorplan script's estimate
+leaves out the tie cells that the flow adds for the flip-flops without a
+reset, about 26,000 um2, so for the frozen netlist it read 50.9% where the
+floorplan holds 51.9%. The fixed die was derived from the floorplan's own
+cell area:
 
 .. list-table::
    :header-rows: 1
@@ -81,30 +85,24 @@ figures (run ``runs/place-01.rst``):
 
    * - Item
      - Value
-   * - flip-flops, all mapped to sg13g2_sdfrbpq_1
-     - 11,107
-   * - standard-cell area after scan mapping, buffers excluded
-     - 1,037,897 um2
-   * - synthesis buffers removed by the flow
-     - 150,220 um2
+   * - scan flip-flops
+     - 10,113
+   * - standard cells at the floorplan, tie cells included
+     - 929,802 um2
    * - macro area
      - 794,933 um2
    * - core side at 52%
-     - 1,877.4 um
+     - 1,821 um
    * - die from the core, the pad ring and the bank column
-     - 2,635, 2,261 and 2,408 um
-   * - die side
-     - 2,636 um
+     - 2,578, 2,261 and 2,408 um
+   * - die side, fixed
+     - 2,580 um
    * - core
-     - 378.72 to 2,257.44 um by 381.78 to 2,260.44 um
+     - 379.20 to 2,201.76 um by 381.78 to 2,203.74 um
    * - starting utilization
      - 51.9%
 
-The die is larger than the 2,450 to 2,540 um of the sizing estimate,
-because the netlist has 11,107 flip-flops against about 9,500 and about
-48,000 cells after buffer removal against about 30,000. The figure is
-fixed at RTL freeze by setting ``DIE_SIDE_UM`` in ``flow/config.mk``;
-until then it follows the netlist. The core's lower left corner lies on
+The core's lower left corner lies on
 the 0.48 um site grid and the 3.78 um row grid, so the Metal1 to Metal5
 tracks (0.48 um in x and 0.42 um in y from the die origin) meet the cell
 pins.
@@ -116,8 +114,8 @@ Pads are found by query. A signal pad is the pad instance on the net of
 its port, and supply pads are taken in name order from their masters
 (sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd and
 sg13g2_IOPadIOVss). The row between the corners is split into 20 equal
-slots and each pad is centred in its slot, which at a die of 2,636 um is a
-pitch of 99.8 um and a gap of about 20 um. I/O fillers close every gap, so
+slots and each pad is centred in its slot, which at the die of 2,580 um is
+a pitch of 97.0 um and a gap of 17 um. I/O fillers close every gap, so
 no supply pad abuts another pad. The bond pads sit on the outer side of
 each pad. Each signal port is a pin on its bond pad's Metal5, because no
 signal net may have a shape above the top routing layer; the bond pad's

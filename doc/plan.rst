@@ -453,7 +453,7 @@ on each side, so the die comes to about 2,534 um. The pad ring alone needs
 2,261 um (20 pads of 80 um, each with a 1 um filler beside it, and 320 um
 at each end for the corner), so the core sets the die. The floorplan script
 derives the die this way from the synthesized netlist, and the figure is
-fixed at RTL freeze. Until then it follows the netlist. The current netlist
+fixed at RTL freeze (see `RTL freeze`_). The frozen netlist
 has about 900 more flip-flops than the trial, mostly the FIFO read
 registers, the output units' write input registers and the BIST compare
 registers. In the trial, each added descriptor per output cost about 480
@@ -949,3 +949,21 @@ that a slot holds one slice, that each fragment lands in its own region,
 that slices leave in order with fragments in input order, and that with
 credits returned nothing deadlocks. The models, what they leave out, and
 their findings are in the Protocol model document.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 1104429, whose last change drives spi_miso from
+the 30 mA pad. From there on an RTL change needs a reason from a report, a
+review finding or a failing test, and the commit that makes it names that
+reason.
+
+The die is fixed with the RTL. The floorplan of the frozen netlist holds
+929,802 um2 of standard cells, tie cells included, and 794,933 um2 of
+macros. At 52% these need a core of 1,821 um square, and with the 378.5 um
+margin on each side the die is set to 2,580 um (``DIE_SIDE_UM`` in the flow
+configuration). The core is then 1,822.6 by 1,822.0 um and the starting
+utilization 51.9%. The floorplan script's own estimate, which leaves the
+tie cells out, reads 50.9% for the same netlist.
+
