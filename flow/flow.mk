@@ -96,7 +96,9 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_STAMPS)/final.sum
 	ECO_IN=$(FLOW_RESULTS)/6_final_pre_eco.odb ECO_OUT=$@ openroad -no_init -exit $(FLOW_DIR)/eco_connect.tcl
 
 # seal ring from the kit's PCell, merged by the flow, then the kit's metal fill on the
-# merged layout; Activ and GatPoly fill is left out, as the kit's step does not finish on this die
+# merged layout without its Activ and GatPoly step, which does not finish on this die;
+# gds_fill.py adds Activ and GatPoly fill in tiles and tops up Metal2 to Metal5 where
+# the kit's fixed grid leaves 100 um tiles short
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
 SEAL_RING = $(FLOW_WORK)/objects/sealring.gds
@@ -109,7 +111,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) SEAL_GDS=$(SEAL_RING) do-gds
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
 	  -rd output_file=$(FLOW_RESULTS)/6_2_filled.gds -rd no_activ $(FLOW_RESULTS)/6_1_merged.gds
-	mv $(FLOW_RESULTS)/6_2_filled.gds $@
+	klayout -zz -r $(FLOW_DIR)/gds_fill.py -rd input=$(FLOW_RESULTS)/6_2_filled.gds \
+	  -rd output=$(FLOW_RESULTS)/6_3_fill.gds -rd threads=4
+	mv $(FLOW_RESULTS)/6_3_fill.gds $@
 
 # slow-corner timing and clock arrivals of any stage: make -f flow/flow.mk timing STAGE=4_cts
 STAGE ?= 3_place
