@@ -93,15 +93,31 @@ IR drop of the full-rate workload
 Sign-off judges the drop at the BIST workload. This check repeats it for
 the full-rate workload at 1.25 times its power, with a limit of 2% on each
 rail. Power comes from OpenSTA at the typical corner (1.20 V). The clocks
-take their SDC periods, and every other net is given one toggle rate per
-clock cycle (0.1 unless ``IR_ACTIVITY`` sets it). This is an assumed
-activity, not one measured from a simulation of the workload, and the
-script prints it as an estimate. Every instance's power is multiplied by
-1.25 and handed to analyze_power_grid with set_pdnsim_inst_power. The only
-sources are the five VDD and the five VSS pads. Each source is a 30 um
-square at the centre of the net's widest wire over the pad, which is the
-pad's link to the core ring. Extracted parasitics are used when
-6_final.spef exists, and placement estimates otherwise.
+take their SDC periods, and every other net is given a toggle density of
+0.1 per clk_core cycle (``IR_ACTIVITY`` sets another value). This is an
+assumed activity, not one measured from a simulation of the workload, and
+the script prints it as an estimate. Note that it treats every gated clock
+as running in every cycle, while at full rate the gates of the output units
+open for about one cycle in twenty, so the figure is pessimistic where
+those trees are dense.
+
+The I/O cells stay off the core grid. Their core supply comes from the pad
+ring's own rail, which meets the supply pads by abutment, and nearly all of
+their power is drawn from IOVDD by the output drivers into the board load.
+Their total is printed on its own. Every other instance must have finite
+internal, switching and leakage power, or the check fails and names it.
+
+The figures go to analyze_power_grid with set_pdnsim_inst_power. This
+version of the solver adds a user figure to the power it takes from the
+timer for the same instance, so each run first solves VDD with every user
+figure at zero, decides from the result whether the solver adds or
+replaces, and then gives each instance its target less the timer's figure
+where it adds. The only sources are the five VDD and the five VSS pads.
+Each source is a 30 um square at the centre of the net's widest wire over
+the pad, which is the pad's link to the core ring. Extracted parasitics are
+used when 6_final.spef exists, and placement estimates otherwise. The
+script reads the worst drop from the solver's report and from the node
+voltage file and fails when they differ by more than 1%.
 
 Strict antenna deck
 ~~~~~~~~~~~~~~~~~~~
