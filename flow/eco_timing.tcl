@@ -96,9 +96,9 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
-# only new and resized cells move in legalization, into room made by taking
-# out the decap around each of them; decap elsewhere stays where the routes
-# already avoid it
+# new and resized cells are legalized into room made by taking out the decap
+# around each of them; with every cell locked but those, one hold buffer found
+# no site (DPL-0036), so the legalizer may shift neighbours too
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -144,22 +144,8 @@ foreach inst $moved {
     }
   }
 }
-set locked {}
-set moving [dict create]
-foreach inst $moved {
-  dict set moving [$inst getName] 1
-}
-foreach inst [$block getInsts] {
-  if { ![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 puts "eco: $decap_removed decap cells taken out around [llength $moved] new or resized cells"
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement
 puts "eco: [llength $moved] new or resized cells legalized"
 
