@@ -99,55 +99,66 @@ repair_timing -hold -hold_margin 0.05 -verbose
 # new and resized cells are legalized into room made by taking out the decap
 # around each of them; with every cell locked but those, one hold buffer found
 # no site (DPL-0036), so the legalizer may shift neighbours too
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $places_before $name]
-       || [lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName] } {
-    lappend moved $inst
-  }
-}
-set margin_x [ord::microns_to_dbu 12.0]
-set margin_y [ord::microns_to_dbu 4.0]
-set bucket [ord::microns_to_dbu 50.0]
-set decaps [dict create]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] in $decap_masters } {
-    lassign [$inst getLocation] x y
-    dict lappend decaps "[expr { $x / $bucket }],[expr { $y / $bucket }]" $inst
-  }
-}
-set decap_removed 0
-foreach inst $moved {
-  set box [$inst getBBox]
-  set x1 [expr { [$box xMin] - $margin_x }]
-  set y1 [expr { [$box yMin] - $margin_y }]
-  set x2 [expr { [$box xMax] + $margin_x }]
-  set y2 [expr { [$box yMax] + $margin_y }]
-  for { set bx [expr { $x1 / $bucket - 1 }] } { $bx <= $x2 / $bucket } { incr bx } {
-    for { set by [expr { $y1 / $bucket - 1 }] } { $by <= $y2 / $bucket } { incr by } {
-      if { ![dict exists $decaps "$bx,$by"] } {
-        continue
-      }
-      set kept {}
-      foreach decap [dict get $decaps "$bx,$by"] {
-        set decap_box [$decap getBBox]
-        if { [$decap_box xMax] > $x1 && [$decap_box xMin] < $x2
-             && [$decap_box yMax] > $y1 && [$decap_box yMin] < $y2 } {
-          odb::dbInst_destroy $decap
-          incr decap_removed
-        } else {
-          lappend kept $decap
-        }
-      }
-      dict set decaps "$bx,$by" $kept
+proc legalize { block places decap_masters } {
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $places $name]
+         || [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName] } {
+      lappend moved $inst
     }
   }
+  set margin_x [ord::microns_to_dbu 12.0]
+  set margin_y [ord::microns_to_dbu 4.0]
+  set bucket [ord::microns_to_dbu 50.0]
+  set decaps [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] in $decap_masters } {
+      lassign [$inst getLocation] x y
+      dict lappend decaps "[expr { $x / $bucket }],[expr { $y / $bucket }]" $inst
+    }
+  }
+  set removed 0
+  foreach inst $moved {
+    set box [$inst getBBox]
+    set x1 [expr { [$box xMin] - $margin_x }]
+    set y1 [expr { [$box yMin] - $margin_y }]
+    set x2 [expr { [$box xMax] + $margin_x }]
+    set y2 [expr { [$box yMax] + $margin_y }]
+    for { set bx [expr { $x1 / $bucket - 1 }] } { $bx <= $x2 / $bucket } { incr bx } {
+      for { set by [expr { $y1 / $bucket - 1 }] } { $by <= $y2 / $bucket } { incr by } {
+        if { ![dict exists $decaps "$bx,$by"] } {
+          continue
+        }
+        set kept {}
+        foreach decap [dict get $decaps "$bx,$by"] {
+          set decap_box [$decap getBBox]
+          if { [$decap_box xMax] > $x1 && [$decap_box xMin] < $x2
+               && [$decap_box yMax] > $y1 && [$decap_box yMin] < $y2 } {
+            odb::dbInst_destroy $decap
+            incr removed
+          } else {
+            lappend kept $decap
+          }
+        }
+        dict set decaps "$bx,$by" $kept
+      }
+    }
+  }
+  detailed_placement
+  check_placement
+  puts "eco: $removed decap cells taken out, [llength $moved] new or resized cells legalized"
 }
-puts "eco: $decap_removed decap cells taken out around [llength $moved] new or resized cells"
-detailed_placement
-check_placement
-puts "eco: [llength $moved] new or resized cells legalized"
+legalize $block $places_before $decap_masters
+
+# the repair above saw its own new nets without wire, so the design rules are
+# repaired once more on global-route parasitics, which the new nets now have
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+set places_repaired [cell_places $block]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+legalize $block $places_repaired $decap_masters
 
 # every signal and clock net is routed again on the updated guides: on this
 # database the router takes an incremental pass as a fresh route laid over the
