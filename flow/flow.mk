@@ -81,21 +81,15 @@ $(FLOW_RESULTS)/5_route_base.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
-# repair on the extracted routed database in two passes, since every pass routes
-# again and the second repairs what the new routes changed; the flow's final steps
+# repair on the extracted routed database, routed again; the flow's final steps
 # then read the result as 5_route.odb
 ECO_RUN = ECO_SDC=$(FLOW_RESULTS)/5_route.sdc ECO_THREADS=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -exit $(FLOW_DIR)/eco_timing.tcl
 
-$(FLOW_RESULTS)/5_eco1.odb: $(FLOW_RESULTS)/5_route_base.odb $(FLOW_STAMPS)/eco.sum
-	ECO_IN=$< ECO_OUT=$@ ECO_WORK=$(FLOW_WORK)/eco1 $(ECO_RUN) > $(FLOW_WORK)/eco1.log 2>&1 \
-	  || { tail -20 $(FLOW_WORK)/eco1.log; exit 1; }
-	grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/eco1.log
-
-$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_eco1.odb
-	ECO_IN=$< ECO_OUT=$@ ECO_WORK=$(FLOW_WORK)/eco2 $(ECO_RUN) > $(FLOW_WORK)/eco2.log 2>&1 \
-	  || { tail -20 $(FLOW_WORK)/eco2.log; exit 1; }
-	grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/eco2.log
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route_base.odb $(FLOW_STAMPS)/eco.sum
+	ECO_IN=$< ECO_OUT=$@ ECO_WORK=$(FLOW_WORK)/eco $(ECO_RUN) > $(FLOW_WORK)/eco.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }
+	grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/eco.log
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_STAMPS)/final.sum
