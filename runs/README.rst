@@ -123,6 +123,15 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - density and 360 TopVia2 markers
      - 1.242
+   * - route-01
+     - a04f131, flow of fec9ba7
+     - detailed route and routed ECO, extracted
+     - -0.820 before, -0.271 (spi_miso) after the ECO
+     - -21.65 before, -0.271 after
+     - 0.053 before, 0.033 after
+     - 0
+     - 0 router violations
+     - 1.231
 
 The records:
 
@@ -143,10 +152,14 @@ The records:
 - ``grt-00.rst``: global route stopped on a 10,170-pin scan enable, which
   the placement step now buffers.
 - ``grt-01.rst``: global route without overflow, and timing one corner at
-  a time.
+  a time; its figures use placement parasitics, and a later note gives the
+  global-route ones (clk_core -0.37 ns).
 - ``route-00.rst``: detailed routing to zero violations, antenna repair,
   seal ring and metal fill. ``layout.png`` is this layout.
 - ``signoff-00.rst``: the first full sign-off of the GDS, the project's own
   checks on it, and what the misses call for.
+- ``route-01.rst``: the die fixed at 2,580 um, the flow's estimates with the
+  sign-off via resistance, and the first ECO on the extracted routed
+  database, which routes every net again.
 - ``trial-synthesis.rst``: cell counts for N = 4, 6 and 8, and the choice
   of N = 4.
