@@ -99,7 +99,7 @@ standard-cell area without fill, decap, pads and macros.
    * - grt-01
      - a04f131
      - global route, repair
-     - -0.29 (spi_miso), clk_core 0.34
+     - -0.29 (spi_miso), clk_core 0.34, placement parasitics; clk_core -0.37 with global-route ones
      - -0.53
      - -0.003
      - 0
