@@ -152,10 +152,9 @@ proc legalize { block places decap_masters } {
 legalize $block $places_before $decap_masters
 
 # the repair above saw its own new nets without wire, so the design rules are
-# repaired once more on global-route parasitics, which the new nets now have
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
+# repaired once more on placement estimates; the global routes of nets whose
+# cells the legalizer moved are incomplete here (RSZ-0074)
+estimate_parasitics -placement
 set places_repaired [cell_places $block]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 legalize $block $places_repaired $decap_masters
