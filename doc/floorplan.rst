@@ -379,6 +379,40 @@ Each macro leads its read registers by 0.59 to 0.78 ns at the slow corner,
 and each forwarded clock pad input is within 0.04 ns of its data registers
 at both corners. The clk_core skew includes the gated subtrees.
 
+In test mode every domain runs from clk_core through its clock
+multiplexer. The tree builder treats the multiplexer's clk_core input as a
+sink and hangs it on a clk_core leaf, so each domain's own tree came on top
+of the whole clk_core tree, and the test-mode port skew reached 2.2 ns. The
+clock-tree hook therefore gives each multiplexer's test input a
+sg13g2_buf_16 of its own, halfway between the multiplexer and a clk_core
+tree net, and takes from the eight earliest nets the one that puts the
+domain's registers nearest the mean arrival of the clk_core registers. On
+the route-02 tree, with placement estimates, this put the ingress domains
+within 0.18 ns of that mean (2.96 ns at the slow corner) and the link and
+SPI domains 0.46 and 0.49 ns after it, since their multiplexers lie far
+from the clk_core pad.
+
+Timing closure
+--------------
+
+The repairs before routing work on estimates, and the detailed router
+lengthens the longest nets in the congested channel west of the banks by
+up to 1.75 times their global route. The last repair therefore runs on the
+routed database (``make eco``, ``flow/eco_timing.tcl``). It extracts the
+database with the kit's OpenRCX rules and the sign-off via resistance,
+scales wire capacitance by 1.12 at the slow corner and 0.88 at the fast
+one, and repairs design rules, setup (0.05 ns margin) and hold (0.05 ns
+margin) at both corners. It then repairs design rules once more on
+placement estimates, because the first repair saw its own new nets without
+wire. New and resized cells are legalized into room made by taking out
+the decap around each, the decap goes back into the free rows, and every
+net is routed again on the updated global routes, followed by antenna
+repair and fill. An incremental detailed route of the read-back database
+does not work here: the router laid a fresh route over the old wires and
+could not read the extended path ends that it had written at the SRAM
+pins (DRT-1010). The script prints the extracted timing before and after,
+and the flow's final steps read its result as ``5_route.odb``.
+
 Routing and finishing
 ---------------------
 
@@ -399,7 +433,14 @@ database this gave 78,735 decap cells. The GDS is streamed by the flow with the 
 (``sealring.py`` at the die size) merged into the top cell, and the kit's
 ``filler.py`` then adds Metal1 to Metal5 and TopMetal fill. Its Activ and
 GatPoly step is left out (``no_activ``), because it does not finish on a
-die of this size.
+die of this size. ``flow/gds_fill.py`` adds that fill instead, in tiles of
+4.6 by 4.2 um (a 3.4 um Activ square crossed by a GatPoly bar) kept 1.5 um
+from every cell with front-end layers and out of the pads, macros and seal
+ring. It also tops up Metal2 to Metal5 in 100 um tiles under 35%, since the
+kit's fixed fill grid misses the narrow gaps between routes and left 22
+windows of 800 um short on the first routed layout. On that layout the
+kit's density deck then passed every rule (Activ 42%, GatPoly 18%, Metal2
+to Metal5 41 to 56%).
 
 Flow settings
 -------------
@@ -452,7 +493,7 @@ Flow settings
      - 8 and 1
 
 Each stage of ``flow/flow.mk`` (``synth``, ``floorplan``, ``place``,
-``cts``, ``grt``, ``route`` and ``final``) starts from the database of the
+``cts``, ``grt``, ``route``, ``eco`` and ``final``) starts from the database of the
 stage before it, keeps a checksum of its inputs and of the settings given
 on the command line, and runs again only when one of them or that database
 has changed. Settings from the clock tree on are in ``flow/backend.mk``,
