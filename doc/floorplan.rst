@@ -398,20 +398,45 @@ Timing closure
 The repairs before routing work on estimates, and the detailed router
 lengthens the longest nets in the congested channel west of the banks by
 up to 1.75 times their global route. The last repair therefore runs on the
-routed database (``make eco``, ``flow/eco_timing.tcl``). It extracts the
-database with the kit's OpenRCX rules and the sign-off via resistance,
+routed database (``make eco``), in two sessions that each save a database.
+
+The first session (``flow/eco_timing.tcl``, ``5_eco_place.odb``) extracts
+the database with the kit's OpenRCX rules and the sign-off via resistance,
 scales wire capacitance by 1.12 at the slow corner and 0.88 at the fast
-one, and repairs design rules, setup (0.05 ns margin) and hold (0.05 ns
-margin) at both corners. It then repairs design rules once more on
-placement estimates, because the first repair saw its own new nets without
-wire. New and resized cells are legalized into room made by taking out
-the decap around each, the decap goes back into the free rows, and every
-net is routed again on the updated global routes, followed by antenna
-repair and fill. An incremental detailed route of the read-back database
-does not work here: the router laid a fresh route over the old wires and
-could not read the extended path ends that it had written at the SRAM
-pins (DRT-1010). The script prints the extracted timing before and after,
-and the flow's final steps read its result as ``5_route.odb``.
+one, and reads the functional constraints with ``func_scan.sdc``. It first
+makes the edits of ``flow/eco_edits.tcl``, which no repair makes:
+
+- every egress output flip-flop becomes sg13g2_sdfrbpq_2 and every
+  multiplexer in front of an egress data pad sg13g2_mux2_2, because the
+  egress outputs are left out of the flow's repair (flow settings below)
+  and their slowest bits had weak last stages on long nets;
+- chains of sg13g2_dlygate4sd3_1 go on the inputs that reach flip-flops
+  directly in the test modes, where the test clocks arrive about 3 ns after
+  the tester's edge (Daphnite-EBR test modes and scan, Tester timing): six on rst_core_n and
+  on each egI_credit, four on rst_spi_n and three on rst_link_n, ahead of
+  all their loads, and seven on the branch of each scan input to its
+  chain's first SCD pin.
+
+It then repairs design rules, setup (0.05 ns margin) and hold (0.05 ns
+margin) at both corners, and design rules once more on placement
+estimates, because the first repair saw its own new nets without wire.
+Design rules are repaired with test_mode free of its case analysis, since
+the resizer skips nets that case analysis holds constant, and in the
+functional modes that is the whole test_mode and scan-enable network
+(route-02 left it on sg13g2_buf_1 drivers with slews up to 3.7 ns).
+
+The second session (``flow/eco_test.tcl``, ``5_eco.odb``) reads the
+capture-mode constraints, where every domain runs from the clk_core pad and
+the functional crossings become paths of one clock, and repairs hold on
+placement estimates with a 0.1 ns margin. New and resized cells of both
+sessions are legalized into room made by taking out the decap around each;
+the decap goes back into the free rows, and every net is routed again,
+globally and in detail, followed by antenna repair and fill. An incremental
+detailed route of the read-back database does not work here: the router
+laid a fresh route over the old wires and could not read the extended path
+ends that it had written at the SRAM pins (DRT-1010). ``make eco-report``
+prints the extracted timing of the result in the functional, capture and
+shift modes, and the flow's final steps read it as ``5_route.odb``.
 
 Routing and finishing
 ---------------------

@@ -103,6 +103,10 @@ capture constraints give them to every port except as below.
    * - SCD of every scan flip-flop
      - capture
      - false path, because SCE is 0
+   * - SCD of every scan flip-flop
+     - func, mbist
+     - false path, because SCE is 0 (``flow/sdc/func_scan.sdc``, which
+       sign-off reads after the mode's own constraints)
 
 In test mode egI_clk carries the clk_core pad clock through the egress clock
 tree and the output pad. The tester does not compare it, and it strobes the
@@ -117,6 +121,19 @@ shift and at 0 in capture, and ``make scan-shift`` fails if any SCE pin is
 not on scan_enable. The spare flip-flops are the only scan flip-flops off
 scan_enable, and every input of a spare is tied. Paths that end on D are
 therefore timed in capture only, and paths that end on SCD in shift only.
+In the functional and memory-test modes test_mode is 0 by case analysis,
+so scan_enable is 0 as in capture, and SCD is cut there too.
+
+The test clocks reach the flip-flops about 3 ns after the clk_core edge at
+the pin, while an input may change at that edge. An input that goes
+straight to a flip-flop would then miss hold, so the routed ECO puts delay
+cells (sg13g2_dlygate4sd3_1) on such inputs: six on rst_core_n and on each
+egI_credit, four on rst_spi_n and three on rst_link_n, ahead of all their
+loads, and seven on the branch of each scan input to the first SCD pin of
+its chain. In the functional modes the reset and credit inputs enter
+through synchronizers that only a maximum delay times, and the SCD
+branches are not timed, so the cells cost no functional path. The ECO's
+capture-mode hold repair handles the rest.
 
 
 Scan enable

@@ -33,12 +33,12 @@ STAGE_INPUTS_cts = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_
 STAGE_INPUTS_grt = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/fastroute.tcl \
   $(wildcard $(FLOW_DIR)/grt_*.tcl)
 STAGE_INPUTS_route = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/route_*.tcl)
-STAGE_INPUTS_eco = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_DIR)/, eco_timing.tcl set_rc.tcl \
-  fastroute.tcl sdc/flow.sdc)
+STAGE_INPUTS_eco = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_DIR)/, eco_lib.tcl eco_edits.tcl \
+  eco_timing.tcl eco_test.tcl set_rc.tcl fastroute.tcl sdc/flow.sdc sdc/func_scan.sdc sdc/capture.sdc)
 STAGE_INPUTS_final = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/final_*.tcl) \
   $(wildcard $(FLOW_DIR)/gds_*.py)
 
-.PHONY: synth floorplan place cts grt route eco final timing clocks check-floorplan layout-png \
+.PHONY: synth floorplan place cts grt route eco eco-report final timing clocks check-floorplan layout-png \
   clean-flow flow-force
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -81,16 +81,36 @@ $(FLOW_RESULTS)/5_route_base.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
-# repair on the extracted routed database, routed again; the flow's final steps
-# then read the result as 5_route.odb
-ECO_RUN = ECO_SDC=$(FLOW_RESULTS)/5_route.sdc ECO_THREADS=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -exit $(FLOW_DIR)/eco_timing.tcl
+# repair on the extracted routed database in two sessions (functional mode,
+# then capture-mode hold and the new route), each saving its database; the
+# flow's final steps then read the result as 5_route.odb
+ECO_ENV = ECO_THREADS=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) ECO_WORK=$(FLOW_WORK)/eco \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_FUNC_SDC = $(FLOW_RESULTS)/5_route.sdc
 
-$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route_base.odb $(FLOW_STAMPS)/eco.sum
-	ECO_IN=$< ECO_OUT=$@ ECO_WORK=$(FLOW_WORK)/eco $(ECO_RUN) > $(FLOW_WORK)/eco.log 2>&1 \
+$(FLOW_RESULTS)/5_eco_place.odb: $(FLOW_RESULTS)/5_route_base.odb $(FLOW_STAMPS)/eco.sum
+	ECO_IN=$< ECO_OUT=$@ ECO_SDC=$(ECO_FUNC_SDC) $(ECO_ENV) \
+	  openroad -no_init -exit $(FLOW_DIR)/eco_timing.tcl > $(FLOW_WORK)/eco.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }
 	grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/eco.log
+
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_eco_place.odb
+	ECO_IN=$< ECO_OUT=$@ $(ECO_ENV) \
+	  openroad -no_init -exit $(FLOW_DIR)/eco_test.tcl > $(FLOW_WORK)/eco_test.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/eco_test.log; exit 1; }
+	grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/eco_test.log
 	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+# timing of the routed ECO database in each mode on its own extraction, four
+# threads a mode: make eco-report
+eco-report: $(FLOW_RESULTS)/5_eco.odb
+	for mode in func capture shift; do \
+	  ECO_IN=$< ECO_MODE=$$mode ECO_SDC=$(ECO_FUNC_SDC) $(ECO_ENV) ECO_THREADS=4 \
+	    openroad -no_init -exit $(FLOW_DIR)/eco_report.tcl > $(FLOW_WORK)/eco_report_$$mode.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for mode in func capture shift; do grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/eco_report_$$mode.log; done; \
+	exit $$status
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_STAMPS)/final.sum
 	$(ORFS) do-final

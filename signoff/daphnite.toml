@@ -14,11 +14,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/func.sdc"]
+sdc = ["flow/sdc/func.sdc", "flow/sdc/func_scan.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["flow/sdc/mbist.sdc"]
+sdc = ["flow/sdc/mbist.sdc", "flow/sdc/func_scan.sdc"]
 
 [[mode]]
 name = "shift"

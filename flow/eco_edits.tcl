@@ -1,0 +1,138 @@
+# edits that the ECO makes by rule ahead of its repair (sourced by
+# eco_timing.tcl); each says which sign-off miss it answers
+
+# Egress outputs. Sign-off times them one corner at a time against the
+# forwarded clocks, and the flow leaves them out of its repair (flow.sdc). The
+# bits differed by the drive of their last stages: a weak flip-flop on a long
+# Q net and a weak scan-out multiplexer on a long pad net slowed the slow
+# corner most. Every egress output flip-flop is therefore sg13g2_sdfrbpq_2 and
+# every multiplexer that drives an egress data pad sg13g2_mux2_2. On the
+# route-02 layout and its sign-off parasitics, one corner loaded at a time,
+# this moved the worst output setup at the slow corner from -0.262 to
+# +0.180 ns and the worst output hold at the fast corner from +0.200 to
+# +0.188 ns.
+proc egress_drive { } {
+  set resized 0
+  foreach inst [get_cells {u_core.g_output*u_egress.data_q* u_core.g_output*u_egress.frame_q*}] {
+    if { [get_property $inst ref_name] eq "sg13g2_sdfrbpq_1" } {
+      replace_cell $inst sg13g2_sdfrbpq_2
+      incr resized
+    }
+  }
+  foreach pin [get_pins u_pad_eg*_data_*/c2p] {
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      error "eco: [get_full_name $pin] has [llength $drivers] drivers"
+    }
+    set inst [$drivers instance]
+    if { [get_property $inst ref_name] eq "sg13g2_mux2_1" } {
+      replace_cell $inst sg13g2_mux2_2
+      incr resized
+    }
+  }
+  puts "eco: $resized egress cells resized"
+  if { $resized != 36 } {
+    error "eco: expected 20 egress flip-flops and 16 data-pad multiplexers, resized $resized"
+  }
+}
+
+# A chain of count sg13g2_dlygate4sd3_1 between a net and some of its loads
+# (STA objects), placed at (x, y) in microns; the legalizer then finds each a
+# site.
+proc delay_chain { net loads count prefix x y } {
+  for { set i 1 } { $i <= $count } { incr i } {
+    # insert_buffer appends a number to the names that it is given
+    set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net \
+      -load_pins $loads -location [list $x $y] \
+      -buffer_name ${prefix}_$i -net_name ${prefix}_net_$i]
+    set loads [get_pins -of_objects $cell -filter "direction == input"]
+    if { [llength $loads] != 1 } {
+      error "eco: delay cell ${prefix}_$i was not inserted"
+    }
+  }
+}
+
+proc pin_center_um { pin } {
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+            [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+proc input_loads { net } {
+  return [get_pins -of_objects $net -filter "direction == input"]
+}
+
+# Test-mode inputs. The tester changes every input 0 to 10 ns after the
+# clk_core edge at its pin (Test modes, Tester timing), and in test mode the
+# clocks reach the flip-flops about 3 ns after that edge, so an input that
+# goes straight to a flip-flop misses hold. Delay cells go on those inputs:
+# - reset and credit pads, ahead of all their loads, which in the functional
+#   modes are synchronizers timed only by a maximum delay (func.sdc); the
+#   route-02 layout missed capture-mode removal and hold by up to
+#   2.53 ns (rst_core_n), 2.46 ns (egI_credit), 1.65 ns (rst_spi_n) and
+#   0.65 ns (rst_link_n) at the slow corner, and 1.22, 1.18, 0.78 and 0.48 ns
+#   at the fast one, against about 0.6 and 0.25 ns a cell;
+# - scan inputs, on the branch to the chain's first SCD pin only, which the
+#   functional modes do not time (func_scan.sdc); route-02 missed shift-mode
+#   hold there by up to 3.06 ns at the slow corner and 1.42 ns at the fast one.
+# The chains of the pads sit beside the pad's load nearest the pad, those of
+# the scan inputs beside their flip-flop.
+proc test_input_delays { } {
+  set cells 0
+  foreach {port count} {
+    rst_core_n 6 eg0_credit 6 eg1_credit 6 eg2_credit 6 eg3_credit 6 rst_spi_n 4 rst_link_n 3
+  } {
+    set p2c [get_pins u_pad_$port/p2c]
+    if { [llength $p2c] != 1 } {
+      error "eco: no pad u_pad_$port"
+    }
+    set net [get_nets -of_objects $p2c]
+    lassign [pin_center_um $p2c] pad_x pad_y
+    set loads [input_loads $net]
+    if { [llength $loads] == 0 } {
+      error "eco: no loads on the pad net of $port"
+    }
+    set best {}
+    foreach pin $loads {
+      lassign [pin_center_um $pin] x y
+      set distance [expr { abs($x - $pad_x) + abs($y - $pad_y) }]
+      if { $best eq {} || $distance < [lindex $best 0] } {
+        set best [list $distance $x $y]
+      }
+    }
+    delay_chain $net $loads $count eco_dly_$port [lindex $best 1] [lindex $best 2]
+    incr cells $count
+  }
+  # each scan input reaches its SCD pin directly or through buffers and the
+  # flow's hold cells
+  set chains 0
+  foreach p2c [get_pins u_pad_in*_data_*/p2c] {
+    set tag [string map {u_pad_ {} /p2c {}} [get_full_name $p2c]]
+    set nets [list [get_nets -of_objects $p2c]]
+    set found {}
+    while { [llength $nets] } {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [input_loads $net] {
+        set inst [$pin instance]
+        if { [get_property $pin lib_pin_name] eq "SCD" } {
+          lappend found [list $net $pin]
+        } elseif { [regexp {^sg13g2_(buf_|dlygate)} [get_property $inst ref_name]] } {
+          lappend nets [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        }
+      }
+    }
+    if { [llength $found] != 1 } {
+      error "eco: [get_full_name $p2c] reaches [llength $found] SCD pins"
+    }
+    lassign [lindex $found 0] net pin
+    lassign [pin_center_um $pin] x y
+    delay_chain $net $pin 7 eco_dly_scan_$tag $x $y
+    incr cells 7
+    incr chains
+  }
+  puts "eco: $cells delay cells on test-mode inputs, $chains chains on scan inputs"
+  if { $chains != 16 } {
+    error "eco: expected 16 scan inputs on inI_data, found $chains"
+  }
+}

@@ -1,0 +1,69 @@
+# ECO on the routed database, second session: hold in capture mode, where
+# every domain runs from the clk_core pad and the functional crossings become
+# paths of one clock, repaired on placement estimates; then every wire is
+# routed again
+# environment: ECO_IN, ECO_OUT, ECO_WORK, PLATFORM_DIR, FLOW_DIR, ECO_THREADS
+set flow_dir $::env(FLOW_DIR)
+set work $::env(ECO_WORK)
+source $flow_dir/eco_lib.tcl
+
+eco_read_views
+eco_read_db $::env(ECO_IN)
+read_sdc $flow_dir/sdc/capture.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set decap_masters {sg13g2_decap_4 sg13g2_decap_8}
+
+# the hold cells of this repair lie on functional crossings (first-in
+# first-out entries, synchronizer inputs, the SPI registers read in clk_core)
+# and on inputs; the functional timing after routing is reported by
+# eco_report.tcl, and sign-off judges every mode
+estimate_parasitics -placement
+set places_before [cell_places $block]
+repair_timing -hold -hold_margin 0.1 -verbose
+repair_design_all_nets 1
+legalize $block $places_before $decap_masters
+
+# every signal and clock net is routed again: on this database the router
+# takes an incremental pass as a fresh route laid over the old wires (525,613
+# violations after its first pass), and it cannot read back the extended path
+# ends that it wrote at the srams' off-grid pins (DRT-1010); global routing is
+# done afresh, since the first session changed nets outside an incremental one
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: wires of $unrouted nets removed"
+
+# decap back in the free rows before detailed routing, as in the first route
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in {sg13g2_fill_1 sg13g2_fill_2} } {
+    odb::dbInst_destroy $inst
+  }
+}
+global_connect
+global_route -congestion_report_file $work/eco_congestion.rpt -verbose
+
+# detailed routing with the flow's settings, then antenna repair
+set route_args [list \
+  -or_seed 1 -verbose 1 -output_drc $work/eco_route_drc.rpt]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $work/eco_antennas.log
+if { ![design_is_routed] } {
+  error "eco: unrouted nets after detailed routing"
+}
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+write_db $::env(ECO_OUT)
