@@ -136,3 +136,28 @@ proc test_input_delays { } {
     error "eco: expected 16 scan inputs on inI_data, found $chains"
   }
 }
+
+# Clock pins. Sign-off holds the slew at every register clock pin to 150 ps
+# at the typical corner. Route-02 missed it on ten registers, each hanging
+# directly on a trunk net of the clock tree between its leaf buffers (up to
+# 335 ps at the typical corner, 0.40 ns at the slow one, where the typical
+# slew was 0.84 times the slow one). Every register clock pin whose slew at
+# the slow corner exceeds 0.15 ns therefore gets an sg13g2_buf_4 of its own
+# beside it; the repair that follows sees the later clock of each.
+proc clock_pin_buffers { } {
+  set buffered 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if { $slew eq "" || $slew <= 0.15 } {
+      continue
+    }
+    if { [string match RM_IHPSG13_* [get_property [$pin instance] ref_name]] } {
+      continue
+    }
+    lassign [pin_center_um $pin] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+      -load_pins $pin -location [list $x $y] -buffer_name eco_clkpin -net_name eco_clkpin_net
+    incr buffered
+  }
+  puts "eco: $buffered register clock pins buffered"
+}

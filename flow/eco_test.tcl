@@ -14,6 +14,15 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set decap_masters {sg13g2_decap_4 sg13g2_decap_8}
 
+# Global routing: the guides stored in the database, from the flow's global
+# route, stay. Routed afresh, the global router laid some unchanged nets on
+# guides half as long again (route-03: an assigner net from 972 to 1,534 um
+# of guide, and -1.78 ns of functional setup where route-02 had met it). The
+# incremental calls below are those of the route-02 ECO; in a test session
+# on this database, -end_incremental rerouted no net, so the detailed router
+# works from the stored guides and finds its own way for nets without one.
+global_route -start_incremental
+
 # the hold cells of this repair lie on functional crossings (first-in
 # first-out entries, synchronizer inputs, the SPI registers read in clk_core)
 # and on inputs; the functional timing after routing is reported by
@@ -24,11 +33,10 @@ repair_timing -hold -hold_margin 0.1 -verbose
 repair_design_all_nets 1
 legalize $block $places_before $decap_masters
 
-# every signal and clock net is routed again: on this database the router
-# takes an incremental pass as a fresh route laid over the old wires (525,613
-# violations after its first pass), and it cannot read back the extended path
-# ends that it wrote at the srams' off-grid pins (DRT-1010); global routing is
-# done afresh, since the first session changed nets outside an incremental one
+# every signal and clock net is routed again in detail: on this database the
+# router takes an incremental pass as a fresh route laid over the old wires
+# (525,613 violations after its first pass), and it cannot read back the
+# extended path ends that it wrote at the srams' off-grid pins (DRT-1010)
 set unrouted 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
@@ -46,7 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-global_route -congestion_report_file $work/eco_congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $work/eco_congestion.rpt
 
 # detailed routing with the flow's settings, then antenna repair
 set route_args [list \

@@ -31,6 +31,7 @@ set places_before [cell_places $block]
 
 egress_drive
 test_input_delays
+clock_pin_buffers
 
 repair_design_all_nets 0
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
