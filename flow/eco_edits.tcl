@@ -161,3 +161,26 @@ proc clock_pin_buffers { } {
   }
   puts "eco: $buffered register clock pins buffered"
 }
+
+# Link-reset synchronizer. In capture mode its two registers take the test
+# clock near the root of the clk_link tree, 1.68 ns after the pad against a
+# mean of 3.10 ns over the registers at ports (route-03, slow corner), and
+# sign-off holds each to 1.2 ns of that mean. Five sg13g2_buf_2 in front of
+# their clock pins delay them by about 0.45 ns at the slow corner (0.04 ns a
+# buffer at the fast one); in the
+# functional modes the synchronizer's output only has to meet recovery at
+# the next clk_link edge, which the repair that follows sees.
+proc link_reset_clock_delay { } {
+  set pins [get_pins {u_core.u_clock_reset.u_link_reset.stage1*/CLK u_core.u_clock_reset.u_link_reset.stage2*/CLK}]
+  if { [llength $pins] != 2 } {
+    error "eco: expected the two link-reset synchronizer clock pins, found [llength $pins]"
+  }
+  lassign [pin_center_um [lindex $pins 0]] x y
+  set loads $pins
+  for { set i 1 } { $i <= 5 } { incr i } {
+    set cell [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [lindex $loads 0]] \
+      -load_pins $loads -location [list $x $y] -buffer_name eco_link_reset_clk -net_name eco_link_reset_clk_net]
+    set loads [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  puts "eco: five clock buffers ahead of the link-reset synchronizer"
+}

@@ -1,4 +1,4 @@
-# ECO on the routed database, second session: hold in capture mode, where
+# ECO on the routed database, second session: hold in the test modes, where
 # every domain runs from the clk_core pad and the functional crossings become
 # paths of one clock, repaired on placement estimates; then every wire is
 # routed again
@@ -10,6 +10,13 @@ source $flow_dir/eco_lib.tcl
 eco_read_views
 eco_read_db $::env(ECO_IN)
 read_sdc $flow_dir/sdc/capture.sdc
+# hold of both test modes at once: with the scan enable left free and SCD
+# timed, the shift paths into SCD and the capture paths into D are repaired
+# together (route-03, repaired in capture alone, missed shift hold on three
+# SCD paths by up to 0.055 ns)
+unset_case_analysis [get_ports spi_mosi]
+set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*"]
+unset_path_exceptions -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SCD"]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set decap_masters {sg13g2_decap_4 sg13g2_decap_8}

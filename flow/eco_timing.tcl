@@ -32,6 +32,7 @@ set places_before [cell_places $block]
 egress_drive
 test_input_delays
 clock_pin_buffers
+link_reset_clock_delay
 
 repair_design_all_nets 0
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
