@@ -415,7 +415,14 @@ makes the edits of ``flow/eco_edits.tcl``, which no repair makes:
   the tester's edge (Daphnite-EBR test modes and scan, Tester timing): six on rst_core_n and
   on each egI_credit, four on rst_spi_n and three on rst_link_n, ahead of
   all their loads, and seven on the branch of each scan input to its
-  chain's first SCD pin.
+  chain's first SCD pin;
+- every register clock pin with more than 0.15 ns of slew at the slow
+  corner gets an sg13g2_buf_4 of its own, for registers that hang on a
+  trunk net of the clock tree between leaf buffers (sign-off holds clock
+  pins to 150 ps at the typical corner);
+- five sg13g2_buf_2 go ahead of the clock pins of the link-reset
+  synchronizer, whose two registers take the test clock near the root of
+  the clk_link tree, 1.4 ns ahead of the mean of the registers at ports.
 
 It then repairs design rules, setup (0.05 ns margin) and hold (0.05 ns
 margin) at both corners, and design rules once more on placement
@@ -427,11 +434,14 @@ functional modes that is the whole test_mode and scan-enable network
 
 The second session (``flow/eco_test.tcl``, ``5_eco.odb``) reads the
 capture-mode constraints, where every domain runs from the clk_core pad and
-the functional crossings become paths of one clock, and repairs hold on
+the functional crossings become paths of one clock, frees the scan enable
+and times SCD, so that the shift paths are timed too, and repairs hold on
 placement estimates with a 0.1 ns margin. New and resized cells of both
 sessions are legalized into room made by taking out the decap around each;
-the decap goes back into the free rows, and every net is routed again,
-globally and in detail, followed by antenna repair and fill. An incremental
+the decap goes back into the free rows, and every net is routed again in
+detail on the global-route guides stored in the database, followed by
+antenna repair and fill. A fresh global route here laid unchanged nets on
+longer guides and cost 1.8 ns of setup (route-03). An incremental
 detailed route of the read-back database does not work here: the router
 laid a fresh route over the old wires and could not read the extended path
 ends that it had written at the SRAM pins (DRT-1010). ``make eco-report``

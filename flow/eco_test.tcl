@@ -63,6 +63,46 @@ foreach inst [$block getInsts] {
 global_connect
 global_route -end_incremental -congestion_report_file $work/eco_congestion.rpt
 
+# A net whose guides no longer cover one of its pins, because a repair
+# buffered it or moved its cells, keeps no guide: the detailed router then
+# finds its own way, as it does for the nets that the ECO added. With its
+# stale guides kept, one net that a repair buffer had cut short ran on
+# Metal5 against the grid's straps over a bank, and 12 shorts stayed
+# through every iteration.
+proc pin_covered { iterm boxes } {
+  set pin [$iterm getBBox]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if { [$pin xMax] >= $x1 && [$pin xMin] <= $x2 && [$pin yMax] >= $y1 && [$pin yMin] <= $y2 } {
+      return 1
+    }
+  }
+  return 0
+}
+set cleared 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {SIGNAL CLOCK} } {
+    continue
+  }
+  set guides [$net getGuides]
+  if { [llength $guides] == 0 } {
+    continue
+  }
+  set boxes {}
+  foreach guide $guides {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach iterm [$net getITerms] {
+    if { ![pin_covered $iterm $boxes] } {
+      $net clearGuides
+      incr cleared
+      break
+    }
+  }
+}
+puts "eco: guides of $cleared nets with an uncovered pin cleared"
+
 # detailed routing with the flow's settings, then antenna repair
 set route_args [list \
   -or_seed 1 -verbose 1 -output_drc $work/eco_route_drc.rpt]

@@ -132,6 +132,33 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - 0 router violations
      - 1.231
+   * - route-02
+     - 1104429 (frozen), flow of c3607b2, ECO of 1ae43fe
+     - detailed route and routed ECO, extracted
+     - -2.284 before, -0.064 after the ECO (own extraction); met at sign-off, egress -0.262
+     - -29.82 before, -0.064 after
+     - -0.092 before, 0.028 after
+     - 0
+     - 0 router violations
+     - 1.230 (sign-off figure)
+   * - signoff-01
+     - 1104429, route-02
+     - sign-off of the GDS, extracted
+     - met (clk_core); egress output -0.262
+     - see record
+     - met (func); test modes -3.06
+     - 0
+     - clean, density included
+     - 1.230 (sign-off figure)
+   * - route-03
+     - 1104429, ECO of b073eeb
+     - routed ECO, sign-off timing only
+     - -1.785 (clk_core, func, slow)
+     - -59.98
+     - -0.055 (shift)
+     - 0
+     - 0 router violations
+     - not measured
 
 The records:
 
@@ -161,5 +188,14 @@ The records:
 - ``route-01.rst``: the die fixed at 2,580 um, the flow's estimates with the
   sign-off via resistance, and the first ECO on the extracted routed
   database, which routes every net again.
+- ``route-02.rst``: the frozen RTL with the test-mode clock taps and the
+  edge straps, and the routed ECO from -2.28 to -0.06 ns in its own
+  extracted timing.
+- ``signoff-01.rst``: the full sign-off of the route-02 GDS; DRC, LVS,
+  gate simulation and IR pass, and the timing, clock and electrical misses
+  with their causes.
+- ``route-03.rst``: the ECO's rule edits and test-mode hold repair, which
+  met the egress and test-input misses but lost functional setup to a
+  fresh global route.
 - ``trial-synthesis.rst``: cell counts for N = 4, 6 and 8, and the choice
   of N = 4.
