@@ -111,3 +111,14 @@ parasitics:
 
 The ECO of b073eeb answers the first three (route-03). The last two are
 not yet addressed.
+
+Own checks
+----------
+
+``scripts/antenna_strict.sh`` on the same GDS (the kit's antenna deck
+with a diode counted only where the layers joined so far reach it, metal
+ratio raised to 220)::
+
+   PASS  antenna-strict: no violation with metal ratio over 220, strict deck
+
+The other own checks were not run on this layout.
