@@ -21,14 +21,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set decap_masters {sg13g2_decap_4 sg13g2_decap_8}
 
-# Global routing: the guides stored in the database, from the flow's global
-# route, stay. Routed afresh, the global router laid some unchanged nets on
-# guides half as long again (route-03: an assigner net from 972 to 1,534 um
-# of guide, and -1.78 ns of functional setup where route-02 had met it). The
-# incremental calls below are those of the route-02 ECO; in a test session
-# on this database, -end_incremental rerouted no net, so the detailed router
-# works from the stored guides and finds its own way for nets without one.
-global_route -start_incremental
 
 # the hold cells of this repair lie on functional crossings (first-in
 # first-out entries, synchronizer inputs, the SPI registers read in clk_core)
@@ -61,47 +53,65 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-global_route -end_incremental -congestion_report_file $work/eco_congestion.rpt
 
-# A net whose guides no longer cover one of its pins, because a repair
-# buffered it or moved its cells, keeps no guide: the detailed router then
-# finds its own way, as it does for the nets that the ECO added. With its
-# stale guides kept, one net that a repair buffer had cut short ran on
-# Metal5 against the grid's straps over a bank, and 12 shorts stayed
-# through every iteration.
+# Guides. The nets whose stored guides, from the flow's global route, still
+# cover every pin keep them. A net that a repair buffered or whose cells
+# moved may have a pin outside its guides (one such net, cut short by a
+# repair buffer, ran on Metal5 against the grid's straps over a bank and
+# kept 12 shorts through every iteration), and the nets that the ECO added
+# have none; with the guides of 511 such nets cleared, detailed routing
+# ended without violations but with nets unrouted. Both
+# kinds take their guides from a global route of the whole design, after
+# which the kept guides are put back. A global route of every net alone had
+# laid unchanged nets on guides half as long again (route-03: an assigner
+# net from 972 to 1,534 um, and -1.78 ns of functional setup).
 proc pin_covered { iterm boxes } {
   set pin [$iterm getBBox]
   foreach box $boxes {
-    lassign $box x1 y1 x2 y2
+    lassign $box layer via x1 y1 x2 y2 congested
     if { [$pin xMax] >= $x1 && [$pin xMin] <= $x2 && [$pin yMax] >= $y1 && [$pin yMin] <= $y2 } {
       return 1
     }
   }
   return 0
 }
-set cleared 0
+set kept [dict create]
+set fresh 0
 foreach net [$block getNets] {
   if { [$net getSigType] ni {SIGNAL CLOCK} } {
     continue
   }
-  set guides [$net getGuides]
-  if { [llength $guides] == 0 } {
-    continue
-  }
   set boxes {}
-  foreach guide $guides {
+  foreach guide [$net getGuides] {
     set box [$guide getBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
   }
+  set covered [expr { [llength $boxes] > 0 }]
   foreach iterm [$net getITerms] {
-    if { ![pin_covered $iterm $boxes] } {
-      $net clearGuides
-      incr cleared
+    if { !$covered } {
       break
     }
+    set covered [pin_covered $iterm $boxes]
+  }
+  if { $covered } {
+    dict set kept [$net getName] $boxes
+  } else {
+    incr fresh
   }
 }
-puts "eco: guides of $cleared nets with an uncovered pin cleared"
+global_route -congestion_report_file $work/eco_congestion.rpt
+foreach name [dict keys $kept] {
+  set net [$block findNet $name]
+  $net clearGuides
+  foreach box [dict get $kept $name] {
+    lassign $box layer via x1 y1 x2 y2 congested
+    set rect [odb::Rect]
+    $rect init $x1 $y1 $x2 $y2
+    odb::dbGuide_create $net $layer $via $rect $congested
+  }
+}
+puts "eco: stored guides kept on [dict size $kept] nets, $fresh nets on new guides"
 
 # detailed routing with the flow's settings, then antenna repair
 set route_args [list \
