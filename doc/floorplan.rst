@@ -439,9 +439,12 @@ and times SCD, so that the shift paths are timed too, and repairs hold on
 placement estimates with a 0.1 ns margin. New and resized cells of both
 sessions are legalized into room made by taking out the decap around each;
 the decap goes back into the free rows, and every net is routed again in
-detail on the global-route guides stored in the database, followed by
-antenna repair and fill. A fresh global route here laid unchanged nets on
-longer guides and cost 1.8 ns of setup (route-03). An incremental
+detail, followed by antenna repair and fill. The nets whose stored guides,
+from the flow's global route, still cover every pin keep them; the new
+nets and those with a pin outside their guides take guides from a global
+route of the whole design. A fresh global route of every net laid
+unchanged nets on longer guides and cost 1.8 ns of setup (route-03), and
+stale guides left a net shorted to the grid's Metal5 straps. An incremental
 detailed route of the read-back database does not work here: the router
 laid a fresh route over the old wires and could not read the extended path
 ends that it had written at the SRAM pins (DRT-1010). ``make eco-report``
