@@ -197,5 +197,7 @@ The records:
 - ``route-03.rst``: the ECO's rule edits and test-mode hold repair, which
   met the egress and test-input misses but lost functional setup to a
   fresh global route.
+- ``rebuild-00.rst``: ``make signoff`` from a clean checkout, which
+  repeated the working runs exactly up to the ECO, where it was stopped.
 - ``trial-synthesis.rst``: cell counts for N = 4, 6 and 8, and the choice
   of N = 4.
