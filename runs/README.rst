@@ -160,6 +160,16 @@ standard-cell area without fill, decap, pads and macros.
      - 0 router violations
      - not measured
 
+   * - route-04
+     - 1104429, ECO of e66ae9a
+     - routed ECO, sign-off timing only
+     - -0.856 (clk_core, func, slow)
+     - -3.86
+     - -0.105 (shift)
+     - 0
+     - 0 router violations
+     - 1.258 (own utilization check)
+
 The records:
 
 - ``floorplan-00.rst``: the core ring reached no pad, so the pad links are
@@ -197,6 +207,8 @@ The records:
 - ``route-03.rst``: the ECO's rule edits and test-mode hold repair, which
   met the egress and test-input misses but lost functional setup to a
   fresh global route.
+- ``route-04.rst``: the ECO with the stored guides kept where they still
+  fit, clock-pin buffers and both test modes; the clock group passes.
 - ``rebuild-00.rst``: ``make signoff`` from a clean checkout, which
   repeated the working runs exactly up to the ECO, where it was stopped.
 - ``trial-synthesis.rst``: cell counts for N = 4, 6 and 8, and the choice
