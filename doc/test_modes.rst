@@ -105,8 +105,9 @@ capture constraints give them to every port except as below.
      - false path, because SCE is 0
    * - SCD of every scan flip-flop
      - func, mbist
-     - false path, because SCE is 0 (``flow/sdc/func_scan.sdc``, which
-       sign-off reads after the mode's own constraints)
+     - SCD setup and hold checks disabled, because SCE is 0
+       (``flow/sdc/func_scan.sdc``, which sign-off reads after the mode's
+       own constraints)
 
 In test mode egI_clk carries the clk_core pad clock through the egress clock
 tree and the output pad. The tester does not compare it, and it strobes the
@@ -122,7 +123,12 @@ not on scan_enable. The spare flip-flops are the only scan flip-flops off
 scan_enable, and every input of a spare is tied. Paths that end on D are
 therefore timed in capture only, and paths that end on SCD in shift only.
 In the functional and memory-test modes test_mode is 0 by case analysis,
-so scan_enable is 0 as in capture, and SCD is cut there too.
+so scan_enable is 0 as in capture, and SCD is not timed there either. In
+those modes the SCD checks are switched off (set_disable_timing from CLK to
+SCD) rather than cut by a false path: chains stitched by location pass from
+one clock's flip-flops to another's, and a false path on SCD would override
+the bounds that the functional constraints put on every clock crossing,
+which the sign-off's constrained check rejects.
 
 The test clocks reach the flip-flops about 3 ns after the clk_core edge at
 the pin, while an input may change at that edge. An input that goes

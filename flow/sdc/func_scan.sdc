@@ -5,8 +5,13 @@
 # scan_enable (make scan-shift fails otherwise); each scan flip-flop then
 # loads D and ignores SCD, but the kit's SCD checks carry no condition on
 # SCE. The spare flip-flops, the only ones off scan_enable, have every input
-# tied. The scan inputs carry delay cells on their SCD branches for the
-# test-mode hold (Test modes, Tester timing), which the functional limits on
-# inI_data would otherwise judge.
+# tied.
+#
+# The SCD setup and hold checks are switched off on every scan flip-flop in
+# these modes, as the SCE case would do if the checks carried it. Paths that
+# end on SCD then end nowhere: a false path in their place would override
+# the crossing bounds of func.sdc and mbist.sdc, since chains stitched by
+# location pass between clocks, and the scan inputs' delay cells (Test
+# modes, Tester timing) would be judged against the ingress budget.
 set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*"]
-set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SCD"] ;# SCD is not selected while SCE is low
+set_disable_timing -from CLK -to SCD $scan_flops ;# SCD is not selected while SCE is low
