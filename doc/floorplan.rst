@@ -398,7 +398,7 @@ Timing closure
 The repairs before routing work on estimates, and the detailed router
 lengthens the longest nets in the congested channel west of the banks by
 up to 1.75 times their global route. The last repair therefore runs on the
-routed database (``make eco``), in two sessions that each save a database.
+routed database (``make eco``), in four sessions that each save a database.
 
 The first session (``flow/eco_timing.tcl``, ``5_eco_place.odb``) extracts
 the database with the kit's OpenRCX rules and the sign-off via resistance,
@@ -449,7 +449,23 @@ detailed route of the read-back database does not work here: the router
 laid a fresh route over the old wires and could not read the extended path
 ends that it had written at the SRAM pins (DRT-1010). ``make eco-report``
 prints the extracted timing of the result in the functional, capture and
-shift modes, and the flow's final steps read it as ``5_route.odb``.
+shift modes.
+
+The new nets of the second session took guides from a global route of
+the whole design, and some ran at twice their length: on route-04 a
+crossbar output into the output 3 first-in first-out entries carried
+0.232 pF behind an sg13g2_a22oi_1 (2.97 ns of slew), and the hold buffer
+after it 0.171 pF, for -0.856 ns of functional setup. The third session
+(``flow/eco_close.tcl``, ``5_eco_close_place.odb``) therefore extracts the
+second session's route and repairs design rules and functional setup
+(0.1 ns margin) on it, then design rules once more on placement estimates.
+The fourth session runs ``flow/eco_test.tcl`` again on that database
+(``5_eco_close.odb``): test-mode hold, legalization and a new route, as
+above, but with the hold repair on the extraction of the second
+session's route (``ECO_HOLD_PARASITICS=extract``) rather than on
+placement estimates, on which the clock nets' delays differ from the
+routed tree's: route-04 kept a shift-mode hold miss of -0.105 ns at the
+slow corner after a repair with a 0.1 ns margin. The flow's final steps read its result as ``5_route.odb``.
 
 Routing and finishing
 ---------------------

@@ -26,7 +26,25 @@ set decap_masters {sg13g2_decap_4 sg13g2_decap_8}
 # first-out entries, synchronizer inputs, the SPI registers read in clk_core)
 # and on inputs; the functional timing after routing is reported by
 # eco_report.tcl, and sign-off judges every mode
-estimate_parasitics -placement
+# Parasitics: placement estimates in the second session. In the fourth
+# (ECO_HOLD_PARASITICS = extract) the database still carries the second
+# session's route, so its extraction is read instead; on estimates the
+# clock nets' delays differ from the routed tree's, and route-04 kept a
+# shift-mode hold miss of -0.105 ns at the slow corner (a read register of
+# bank 1 into the gated bank_data register of output 0) after a repair with
+# a 0.1 ns margin.
+set hold_parasitics placement
+if { [info exists ::env(ECO_HOLD_PARASITICS)] } {
+  set hold_parasitics $::env(ECO_HOLD_PARASITICS)
+}
+if { $hold_parasitics eq "extract" } {
+  extract $work hold_before
+} elseif { $hold_parasitics eq "placement" } {
+  estimate_parasitics -placement
+} else {
+  error "eco: ECO_HOLD_PARASITICS is $hold_parasitics, not placement or extract"
+}
+report "test-mode hold, before ($hold_parasitics)"
 set places_before [cell_places $block]
 repair_timing -hold -hold_margin 0.1 -verbose
 repair_design_all_nets 1
