@@ -34,6 +34,7 @@ early: $(PLACED_ODB)
 signoff: $(FLOW_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) scan-shift four-state own-checks
+	$(MAKE) clocks STAGE=6_final
 
 # hand-off views, one session per corner
 VIEWS_DIR := build/views
