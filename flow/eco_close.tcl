@@ -6,11 +6,15 @@
 # at 0.232 pF and 2.97 ns of slew behind an a22oi_1, and a hold buffer after
 # it at 0.171 pF, -0.856 ns of setup). Test-mode hold is then repaired and
 # the design routed again by eco_test.tcl, reading this session's database.
+# The rule edits of eco_edits.tcl that read this extraction come first:
+# buffers behind the drivers of slew and capacitance misses, which the
+# repair left (route-05), and the miso register's earlier clock.
 # environment: ECO_IN, ECO_SDC, ECO_OUT, ECO_WORK, PLATFORM_DIR, FLOW_DIR, ECO_THREADS
 set flow_dir $::env(FLOW_DIR)
 set work $::env(ECO_WORK)
 file mkdir $work
 source $flow_dir/eco_lib.tcl
+source $flow_dir/eco_edits.tcl
 
 eco_read_views
 eco_read_db $::env(ECO_IN)
@@ -31,6 +35,9 @@ foreach inst [$block getInsts] {
   }
 }
 set places_before [cell_places $block]
+
+limit_buffers
+spi_miso_clock_tap
 
 # the design rules first, on the extracted wires, with the slew limit as the
 # sign-off reads it (2.51 ns at the slow corner) less the repair's margin

@@ -184,3 +184,86 @@ proc link_reset_clock_delay { } {
   }
   puts "eco: five clock buffers ahead of the link-reset synchronizer"
 }
+
+# Design-rule misses on the extraction of a route. The repair of the third
+# session, run on extracted parasitics, left them (route-05: 25 slew misses
+# up to 3.006 ns against 2.507 behind sg13g2_a22oi_1 drivers of crossbar
+# outputs into the first-in first-out entries, RSZ-0075 "makeBufferedNet
+# failed" for those drivers, and two capacitance misses, 337.2 fF on an
+# assigner register and 317.1 fF on a hold buffer): it buffers by its own
+# estimates, and these nets are routed at about twice their bounding box.
+# The driver of each pin over its slew or capacitance limit at the slow
+# corner gets an sg13g2_buf_8 beside it that takes all the net's loads, so
+# that the driver sees only the stub. Pads and SRAMs are left alone: the
+# board-facing pad pins are judged by their delay tables, not these limits.
+proc limit_buffers { } {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators -format end
+  }
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    # escaped for a register named with brackets, as given for a bus bit
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { [llength $pin] != 1 } {
+      set pin [get_pins -quiet $name]
+    }
+    if { [llength $pin] != 1 } {
+      error "eco: cannot find the violating pin $name"
+    }
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      continue
+    }
+    set ref [get_property [$drivers instance] ref_name]
+    if { [string match sg13g2_IOPad* $ref] || [string match RM_IHPSG13_* $ref] } {
+      continue
+    }
+    dict set nets [get_full_name $net] $drivers
+  }
+  set buffered 0
+  foreach name [dict keys $nets] {
+    set driver [dict get $nets $name]
+    lassign [pin_center_um $driver] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [string map {[ \\[ ] \\]} $name]] \
+      -location [list $x $y] -buffer_name eco_limit -net_name eco_limit_net
+    puts "eco: limit buffer after [get_full_name $driver] ([get_property [$driver instance] ref_name])"
+    incr buffered
+  }
+  puts "eco: $buffered nets over their slew or capacitance limit buffered"
+}
+
+# spi_miso. The master samples it 40 ns after the falling edge on which the
+# miso register launches it (Interface specification, SPI), and through the
+# 30 mA pad into 10 pF route-05 missed that by 0.049 ns at the slow corner,
+# with 2.20 ns of clock insertion at the register, 0.57 ns of it in the
+# spi_sclk register tree. The inverter in front of the register's clock pin
+# moves from its leaf of that tree to the output of the spi clock
+# multiplexer, ahead of the tree; the hold repair that follows sees the
+# earlier clock in the test modes.
+proc spi_miso_clock_tap { } {
+  set clock_pin [get_pins u_core.u_spi_slave.miso*/CLK]
+  if { [llength $clock_pin] != 1 } {
+    error "eco: expected one miso register clock pin, found [llength $clock_pin]"
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  set inverter [$driver instance]
+  if { ![string match sg13g2_inv_* [get_property $inverter ref_name]] } {
+    error "eco: the miso register's clock comes from [get_full_name $inverter], not an inverter"
+  }
+  if { [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] != 1 } {
+    error "eco: the miso clock inverter drives more than the miso register"
+  }
+  set mux_out [get_pins u_core.u_clock_reset.u_spi_clock_mux.u_cell/X]
+  if { [llength $mux_out] != 1 } {
+    error "eco: no spi clock multiplexer output"
+  }
+  set root [sta::sta_to_db_net [get_nets -of_objects $mux_out]]
+  set input [sta::sta_to_db_pin [get_pins -of_objects $inverter -filter "direction == input"]]
+  $input disconnect
+  $input connect $root
+  puts "eco: miso clock inverter [get_full_name $inverter] moved to [$root getName]"
+}
