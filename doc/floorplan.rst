@@ -459,6 +459,16 @@ after it 0.171 pF, for -0.856 ns of functional setup. The third session
 (``flow/eco_close.tcl``, ``5_eco_close_place.odb``) therefore extracts the
 second session's route and repairs design rules and functional setup
 (0.1 ns margin) on it, then design rules once more on placement estimates.
+The resizer buffers by its own estimates, so on the extraction it left
+slew and capacitance misses (route-05: 25 slew misses up to 3.006 ns
+behind sg13g2_a22oi_1 drivers, and two capacitance misses; RSZ-0075,
+"makeBufferedNet failed"). Ahead of the repair the session therefore
+puts an sg13g2_buf_8 behind the driver of every pin over its slew or
+capacitance limit on the extraction, taking all the net's loads, and
+moves the inverter in front of the miso register's clock pin from its
+leaf of the spi_sclk tree to the spi clock multiplexer's output, 0.57 ns
+of tree earlier (spi_miso missed its 40 ns output budget by 0.049 ns on
+route-05).
 The fourth session runs ``flow/eco_test.tcl`` again on that database
 (``5_eco_close.odb``): test-mode hold, legalization and a new route, as
 above, but with the hold repair on the extraction of the second
