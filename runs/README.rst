@@ -169,6 +169,51 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - 0 router violations
      - 1.258 (own utilization check)
+   * - signoff-02
+     - 1104429, route-04
+     - sign-off of the GDS, extracted, recorded
+     - -0.856 (clk_core); spi_miso -0.040
+     - -3.86
+     - -0.105 (shift)
+     - 0
+     - clean, density included
+     - 1.258 (sign-off figure)
+   * - route-05
+     - 1104429, ECO sessions 3 and 4 of ac8a391
+     - routed ECO, extracted
+     - see signoff-03
+     - see signoff-03
+     - see signoff-03
+     - 0
+     - 0 router violations
+     - 1.261 (sign-off figure)
+   * - signoff-03
+     - 1104429, route-05
+     - sign-off of the GDS, extracted, recorded
+     - met (clk_core); spi_miso -0.049
+     - -0.049
+     - 0.081 (met in every mode)
+     - 0
+     - clean, density included
+     - 1.261 (sign-off figure)
+   * - route-06
+     - 1104429, ECO sessions 3 and 4 of f72cc89
+     - routed ECO, extracted
+     - see signoff-04
+     - see signoff-04
+     - see signoff-04
+     - 0
+     - 0 router violations
+     - 1.261 (own utilization check)
+   * - signoff-04
+     - 1104429, route-06
+     - sign-off of the GDS, extracted, recorded
+     - -0.048 (clk_core, 1 endpoint)
+     - -0.048
+     - 0.062 (met in every mode)
+     - 0
+     - clean, density included
+     - 1.261 (sign-off figure)
 
 The records:
 
@@ -209,6 +254,22 @@ The records:
   fresh global route.
 - ``route-04.rst``: the ECO with the stored guides kept where they still
   fit, clock-pin buffers and both test modes; the clock group passes.
+- ``signoff-02.rst``: the full, recorded sign-off of the route-04 GDS;
+  27 checks pass, slack and electrical open, and the causes of the setup
+  and shift-hold misses.
+- ``route-05.rst``: the third ECO session (setup and design rules on the
+  extraction of the route) and the fourth (test-mode hold on it, new
+  route); own checks, IR at 1.25 times the full rate under 2%.
+- ``signoff-03.rst``: the full, recorded sign-off of the route-05 GDS;
+  clk_core setup and every hold met, spi_miso and 25 slew misses left.
+- ``route-06.rst``: buffers behind the drivers of slew and capacitance
+  misses and the miso clock tap in the third session; own checks.
+- ``signoff-04.rst``: the full, recorded sign-off of the route-06 GDS;
+  27 checks pass, one setup endpoint (-0.048 ns) and one capacitance miss
+  open.
+- ``signoff.csv``: the figures that ``signoff run --record`` wrote in
+  signoff-04, committed unchanged; a later run's record check compares
+  with them.
 - ``rebuild-00.rst``: ``make signoff`` from a clean checkout, which
   repeated the working runs exactly up to the ECO, where it was stopped.
 - ``trial-synthesis.rst``: cell counts for N = 4, 6 and 8, and the choice
