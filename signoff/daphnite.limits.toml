@@ -97,3 +97,8 @@ min = 100.0
 [[goal]]
 figure = "macro_area_um2"
 min = 794000
+
+# square die of 2,580 um, fixed at rtl freeze
+[[goal]]
+figure = "die_area_um2"
+max = 6656400
