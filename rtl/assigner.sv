@@ -88,6 +88,7 @@ module assigner
   logic                 commit_drop;
   logic                 commit_new;
   logic [1:0]           commit_source;
+  logic [3:0]           commit_select;
   logic [31:0]          commit_header;
   logic [7:0]           commit_index;
   logic                 commit_write_entry;
@@ -356,11 +357,17 @@ module assigner
   always_ff @(posedge commit_clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_source <= '0;
+      commit_select <= 4'b0001;
       commit_header <= '0;
       commit_entry <= '0;
       commit_valid <= 1'b0;
     end else begin
       commit_source <= decide_source;
+      // the source decoded once per input, so that each input's pop leaves a
+      // register of its own rather than a decode that crosses the die
+      for (int i = 0; i < 4; i++) begin
+        commit_select[i] <= decide_source == 2'(i);
+      end
       commit_header <= decide_header;
       commit_entry <= next_entry;
       commit_valid <= write_entry & ~(&next_entry.mask);
@@ -585,17 +592,21 @@ module assigner
 
   // a fifo that a link reset empties under a decision is not popped
   for (genvar i = 0; i < INPUTS; i++) begin : g_pulses
-    assign head_pop[i] = commit_assign & (commit_source == 2'(i)) & in_valid[i];
+    assign head_pop[i] = commit_assign & commit_select[i] & in_valid[i];
     assign head_pulse[i] = head_pop[i];
     assign late_pulse[i] = head_pop[i] & commit_drop;
   end
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_release_ready
-    assign release_ready[o] = commit_release & (commit_source == 2'(o));
+    assign release_ready[o] = commit_release & commit_select[o];
   end
 
   // the reset in disable iff is read as a synchronous use, which it is not
   /* verilator lint_off SYNCASYNCNET */
+  // the decoded source always equals the source
+  a_commit_select: assert property (@(posedge clk) disable iff (!rst_n)
+    commit_select == 4'(1) << commit_source);
+
   // the table is read two cycles before decide, and any later write to that index is forwarded
   a_read_matches_decide: assert property (@(posedge clk) disable iff (!rst_n)
     decide_valid |-> $past(table_select & ~table_write, 2) && ($past(table_address, 2) == decide_index));
