@@ -29,7 +29,8 @@ STAGE_INPUTS_place = $(FLOW_DIR)/config.mk $(FLOW_DIR)/set_rc.tcl $(FLOW_DIR)/gl
   $(FLOW_DIR)/resize_pre.tcl $(FLOW_DIR)/place_repair.tcl \
   $(wildcard $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl)
 STAGE_INPUTS_cts = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_pre.tcl \
-  $(FLOW_DIR)/cts_post.tcl
+  $(FLOW_DIR)/cts_post.tcl $(addprefix $(FLOW_DIR)/, cts_test.tcl eco_lib.tcl eco_edits.tcl set_rc.tcl \
+  fastroute.tcl sdc/capture.sdc)
 STAGE_INPUTS_grt = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/fastroute.tcl \
   $(wildcard $(FLOW_DIR)/grt_*.tcl)
 STAGE_INPUTS_route = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/route_*.tcl)
@@ -71,8 +72,15 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floo
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sum
 	$(ORFS) do-place
 
+# the tree, then the test-mode edits and hold of cts_test.tcl in a session of
+# their own, which global routing reads as 4_cts.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
 	$(ORFS) do-cts
+	mv $@ $(FLOW_RESULTS)/4_cts_tree.odb
+	ECO_IN=$(FLOW_RESULTS)/4_cts_tree.odb ECO_OUT=$@ $(ECO_ENV) \
+	  openroad -no_init -exit $(FLOW_DIR)/cts_test.tcl > $(FLOW_WORK)/cts_test.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/cts_test.log; exit 1; }
+	grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/cts_test.log
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
