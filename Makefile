@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/daphnite.toml
 
-.PHONY: all test ci early signoff views clean
+.PHONY: all test ci early signoff signoff-command project-checks clean
 
 all: test
 
@@ -14,6 +14,9 @@ include flow/flow.mk
 -include scripts/scan_shift.mk
 -include scripts/four_state.mk
 -include scripts/checks.mk
+-include scripts/views.mk
+-include scripts/mbist_final.mk
+-include scripts/unit_size.mk
 
 NUM_CORES := $(THREADS)
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
@@ -30,20 +33,23 @@ early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
 # every level from the checkout to GDS, then the sign-off command and the
-# project's own checks
+# project's own checks side by side; every one runs to its end, and the
+# target fails if any did
+SIGNOFF_ARGS ?=
+
 signoff: $(FLOW_RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) scan-shift four-state own-checks
-	$(MAKE) clocks STAGE=6_final
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-command project-checks
 
-# hand-off views, one session per corner
-VIEWS_DIR := build/views
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
-views: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/daphnite.gds
-	STAGE_ODB=$(FLOW_RESULTS)/6_final.odb CORNER=slow VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -exit flow/views.tcl
-	STAGE_ODB=$(FLOW_RESULTS)/6_final.odb CORNER=fast VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -exit flow/views.tcl
+project-checks:
+	status=0; \
+	for target in scan-shift four-state own-checks; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory clocks STAGE=6_final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -138,3 +138,21 @@ proc repair_design_all_nets { test_mode_value } {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   set_case_analysis $test_mode_value $test_mode
 }
+
+# cells added, resized or moved since places were taken, one name a line,
+# for the route of the changed nets
+proc write_changed { block places file } {
+  set out [open $file w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if { [dict exists $places $name] && [dict get $places $name] eq $now } {
+      continue
+    }
+    puts $out $name
+    incr count
+  }
+  close $out
+  puts "eco: $count cells added, resized or moved"
+}

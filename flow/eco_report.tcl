@@ -17,5 +17,19 @@ if { $mode eq "func" } {
   read_sdc $flow_dir/sdc/$mode.sdc
 }
 set_propagated_clock [all_clocks]
-extract $work after_$mode
+extract $work [expr { [info exists ::env(ECO_TAG)] ? "$::env(ECO_TAG)_" : "" }]after_$mode
 report "after, $mode"
+
+# one line for eco_rounds.sh; the board-facing pad pins are judged by their
+# delay tables, not by these limits, so they are not counted
+with_output_to_variable text {
+  report_check_types -max_slew -max_capacitance -violators -format end
+}
+set rule_misses 0
+foreach line [split $text "\n"] {
+  if { [string match "*(VIOLATED)*" $line] && ![string match "u_pad_*" $line] } {
+    incr rule_misses
+  }
+}
+puts [format "eco-check %s setup %.3f hold %.3f rules %d" $mode \
+  [expr { [sta::worst_slack_cmd max] * 1e9 }] [expr { [sta::worst_slack_cmd min] * 1e9 }] $rule_misses]

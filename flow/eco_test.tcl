@@ -1,8 +1,10 @@
-# ECO on the routed database, second session: hold in the test modes, where
-# every domain runs from the clk_core pad and the functional crossings become
-# paths of one clock, repaired on placement estimates; then every wire is
-# routed again
-# environment: ECO_IN, ECO_OUT, ECO_WORK, PLATFORM_DIR, FLOW_DIR, ECO_THREADS
+# ECO on the routed database, second session of a round: hold in the test
+# modes, where every domain runs from the clk_core pad and the functional
+# crossings become paths of one clock, on the extraction of the route; then
+# the design is routed again in detail, with new guides only for the nets of
+# cells that this round added, resized or moved
+# environment: ECO_IN, ECO_OUT, ECO_CHANGED, ECO_WORK, ECO_TAG, PLATFORM_DIR,
+# FLOW_DIR, ECO_THREADS
 set flow_dir $::env(FLOW_DIR)
 set work $::env(ECO_WORK)
 source $flow_dir/eco_lib.tcl
@@ -12,8 +14,7 @@ eco_read_db $::env(ECO_IN)
 read_sdc $flow_dir/sdc/capture.sdc
 # hold of both test modes at once: with the scan enable left free and SCD
 # timed, the shift paths into SCD and the capture paths into D are repaired
-# together (route-03, repaired in capture alone, missed shift hold on three
-# SCD paths by up to 0.055 ns)
+# together
 unset_case_analysis [get_ports spi_mosi]
 set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*"]
 unset_path_exceptions -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SCD"]
@@ -21,39 +22,47 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set decap_masters {sg13g2_decap_4 sg13g2_decap_8}
 
-
-# the hold cells of this repair lie on functional crossings (first-in
-# first-out entries, synchronizer inputs, the SPI registers read in clk_core)
-# and on inputs; the functional timing after routing is reported by
-# eco_report.tcl, and sign-off judges every mode
-# Parasitics: placement estimates in the second session. In the fourth
-# (ECO_HOLD_PARASITICS = extract) the database still carries the second
-# session's route, so its extraction is read instead; on estimates the
-# clock nets' delays differ from the routed tree's, and route-04 kept a
-# shift-mode hold miss of -0.105 ns at the slow corner (a read register of
-# bank 1 into the gated bank_data register of output 0) after a repair with
-# a 0.1 ns margin.
-set hold_parasitics placement
-if { [info exists ::env(ECO_HOLD_PARASITICS)] } {
-  set hold_parasitics $::env(ECO_HOLD_PARASITICS)
-}
-if { $hold_parasitics eq "extract" } {
-  extract $work hold_before
-} elseif { $hold_parasitics eq "placement" } {
-  estimate_parasitics -placement
-} else {
-  error "eco: ECO_HOLD_PARASITICS is $hold_parasitics, not placement or extract"
-}
-report "test-mode hold, before ($hold_parasitics)"
+# the first session's new nets have no wire yet and are taken as ideal
+extract $work $::env(ECO_TAG)_test_before
+report "$::env(ECO_TAG), test-mode hold, before"
 set places_before [cell_places $block]
 repair_timing -hold -hold_margin 0.1 -verbose
 repair_design_all_nets 1
 legalize $block $places_before $decap_masters
 
-# every signal and clock net is routed again in detail: on this database the
-# router takes an incremental pass as a fresh route laid over the old wires
-# (525,613 violations after its first pass), and it cannot read back the
-# extended path ends that it wrote at the srams' off-grid pins (DRT-1010)
+# cells changed in either session; their nets take new guides
+set changed [dict create]
+set in [open $::env(ECO_CHANGED)]
+foreach name [split [string trim [read $in]] "\n"] {
+  dict set changed $name 1
+}
+close $in
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $places_before $name] || [dict get $places_before $name] ne
+       [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    dict set changed $name 1
+  }
+}
+set reguided [dict create]
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set reguided [$net getName] 1
+    }
+  }
+}
+
+# Every signal and clock net is routed again in detail. A route of the
+# changed nets alone, over the wires read back from the database, did not
+# converge: on route-06, with two cells resized and their two nets unrouted,
+# the router's first pass reported 1,264 violations and its second 1,233,
+# each pass sweeping the whole die (11 minutes at four threads).
 set unrouted 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
@@ -61,7 +70,7 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "eco: wires of $unrouted nets removed"
+puts "eco: [dict size $changed] cells changed, wires of $unrouted nets removed"
 
 # decap back in the free rows before detailed routing, as in the first route
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -72,17 +81,12 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Guides. The nets whose stored guides, from the flow's global route, still
-# cover every pin keep them. A net that a repair buffered or whose cells
-# moved may have a pin outside its guides (one such net, cut short by a
-# repair buffer, ran on Metal5 against the grid's straps over a bank and
-# kept 12 shorts through every iteration), and the nets that the ECO added
-# have none; with the guides of 511 such nets cleared, detailed routing
-# ended without violations but with nets unrouted. Both
-# kinds take their guides from a global route of the whole design, after
-# which the kept guides are put back. A global route of every net alone had
-# laid unchanged nets on guides half as long again (route-03: an assigner
-# net from 972 to 1,534 um, and -1.78 ns of functional setup).
+# Guides. A net keeps its stored guides unless one of its cells changed or
+# they miss one of its pins; the others take theirs from a global route of
+# the whole design, after which the kept guides are put back. A global route
+# of every net alone had laid unchanged nets on guides half as long again
+# (route-03: an assigner net from 972 to 1,534 um, and -1.78 ns of functional
+# setup).
 proc pin_covered { iterm boxes } {
   set pin [$iterm getBBox]
   foreach box $boxes {
@@ -94,9 +98,8 @@ proc pin_covered { iterm boxes } {
   return 0
 }
 set kept [dict create]
-set fresh 0
 foreach net [$block getNets] {
-  if { [$net getSigType] ni {SIGNAL CLOCK} } {
+  if { [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $reguided [$net getName]] } {
     continue
   }
   set boxes {}
@@ -114,11 +117,9 @@ foreach net [$block getNets] {
   }
   if { $covered } {
     dict set kept [$net getName] $boxes
-  } else {
-    incr fresh
   }
 }
-global_route -congestion_report_file $work/eco_congestion.rpt
+global_route -congestion_report_file $work/$::env(ECO_TAG)_congestion.rpt
 foreach name [dict keys $kept] {
   set net [$block findNet $name]
   $net clearGuides
@@ -129,11 +130,11 @@ foreach name [dict keys $kept] {
     odb::dbGuide_create $net $layer $via $rect $congested
   }
 }
-puts "eco: stored guides kept on [dict size $kept] nets, $fresh nets on new guides"
+puts "eco: stored guides kept on [dict size $kept] nets, the others on new guides"
 
 # detailed routing with the flow's settings, then antenna repair
 set route_args [list \
-  -or_seed 1 -verbose 1 -output_drc $work/eco_route_drc.rpt]
+  -or_seed 1 -verbose 1 -output_drc $work/$::env(ECO_TAG)_route_drc.rpt]
 detailed_route {*}$route_args
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < 3 } {
@@ -141,7 +142,7 @@ while { [check_antennas] && $antenna_rounds < 3 } {
   detailed_route {*}$route_args
   incr antenna_rounds
 }
-check_antennas -report_file $work/eco_antennas.log
+check_antennas -report_file $work/$::env(ECO_TAG)_antennas.log
 if { ![design_is_routed] } {
   error "eco: unrouted nets after detailed routing"
 }

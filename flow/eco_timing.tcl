@@ -1,7 +1,8 @@
-# ECO on the routed database, first session: the rule edits of eco_edits.tcl,
-# then the functional-mode repair on extracted parasitics, legalized; the
-# second session (eco_test.tcl) repairs test-mode hold and routes again
-# environment: ECO_IN, ECO_SDC, ECO_OUT, ECO_WORK, PLATFORM_DIR, FLOW_DIR, ECO_THREADS
+# ECO on the routed database, first session of a round: functional setup,
+# hold and design rules on the extraction of the route. The second session
+# (eco_test.tcl) repairs test-mode hold and routes the changed nets.
+# environment: ECO_IN, ECO_SDC, ECO_OUT, ECO_CHANGED, ECO_WORK, ECO_TAG,
+# PLATFORM_DIR, FLOW_DIR, ECO_THREADS
 set flow_dir $::env(FLOW_DIR)
 set work $::env(ECO_WORK)
 file mkdir $work
@@ -16,8 +17,8 @@ read_sdc $flow_dir/sdc/func_scan.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-extract $work before
-report before
+extract $work $::env(ECO_TAG)_before
+report "$::env(ECO_TAG), before"
 
 # plain fill out, decap kept where no new cell needs the room
 set fill_masters {sg13g2_fill_1 sg13g2_fill_2}
@@ -27,17 +28,14 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-set places_before [cell_places $block]
+set places_routed [cell_places $block]
 
-egress_drive
-test_input_delays
 clock_pin_buffers
-link_reset_clock_delay
-
+limit_buffers
 repair_design_all_nets 0
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-legalize $block $places_before $decap_masters
+legalize $block $places_routed $decap_masters
 
 # the repair above saw its own new nets without wire, so the design rules are
 # repaired once more on placement estimates
@@ -45,5 +43,7 @@ estimate_parasitics -placement
 set places_repaired [cell_places $block]
 repair_design_all_nets 0
 legalize $block $places_repaired $decap_masters
+report "$::env(ECO_TAG), after repair (new nets on placement estimates)"
 
+write_changed $block $places_routed $::env(ECO_CHANGED)
 write_db $::env(ECO_OUT)

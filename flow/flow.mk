@@ -35,7 +35,8 @@ STAGE_INPUTS_grt = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/fast
   $(wildcard $(FLOW_DIR)/grt_*.tcl)
 STAGE_INPUTS_route = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/route_*.tcl)
 STAGE_INPUTS_eco = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_DIR)/, eco_lib.tcl eco_edits.tcl \
-  eco_timing.tcl eco_test.tcl eco_close.tcl set_rc.tcl fastroute.tcl sdc/flow.sdc sdc/func_scan.sdc sdc/capture.sdc)
+  eco_timing.tcl eco_test.tcl eco_report.tcl eco_rounds.sh set_rc.tcl fastroute.tcl sdc/flow.sdc \
+  sdc/func_scan.sdc sdc/capture.sdc sdc/shift.sdc)
 STAGE_INPUTS_final = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/final_*.tcl) \
   $(wildcard $(FLOW_DIR)/gds_*.py)
 
@@ -48,7 +49,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route_base.odb
-eco: $(FLOW_RESULTS)/5_eco_close.odb
+eco: $(FLOW_RESULTS)/5_eco.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_STAMPS)/%.sum: flow-force
@@ -89,42 +90,23 @@ $(FLOW_RESULTS)/5_route_base.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
-# repair on the extracted routed database in sessions, each saving its
-# database: functional mode; capture-mode hold and a new route; functional
-# setup and design rules on that route's extraction; capture-mode hold and a
-# new route again. The flow's final steps then read the result as 5_route.odb
+# repair on the extraction of the route, in rounds of two sessions each
+# (eco_rounds.sh): functional setup, hold and design rules, then test-mode
+# hold and a route of the changed nets only; each round ends with the timing
+# of every mode on the extraction of its own route, and the rounds stop once
+# it is met. The flow's final steps then read the result as 5_route.odb
+ECO_ROUNDS = 2
 ECO_ENV = ECO_THREADS=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) ECO_WORK=$(FLOW_WORK)/eco \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 ECO_FUNC_SDC = $(FLOW_RESULTS)/5_route.sdc
 
-$(FLOW_RESULTS)/5_eco_place.odb: $(FLOW_RESULTS)/5_route_base.odb $(FLOW_STAMPS)/eco.sum
-	ECO_IN=$< ECO_OUT=$@ ECO_SDC=$(ECO_FUNC_SDC) $(ECO_ENV) \
-	  openroad -no_init -exit $(FLOW_DIR)/eco_timing.tcl > $(FLOW_WORK)/eco.log 2>&1 \
-	  || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }
-	grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/eco.log
-
-$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_eco_place.odb
-	ECO_IN=$< ECO_OUT=$@ $(ECO_ENV) \
-	  openroad -no_init -exit $(FLOW_DIR)/eco_test.tcl > $(FLOW_WORK)/eco_test.log 2>&1 \
-	  || { tail -20 $(FLOW_WORK)/eco_test.log; exit 1; }
-	grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/eco_test.log
-
-$(FLOW_RESULTS)/5_eco_close_place.odb: $(FLOW_RESULTS)/5_eco.odb
-	ECO_IN=$< ECO_OUT=$@ ECO_SDC=$(ECO_FUNC_SDC) $(ECO_ENV) \
-	  openroad -no_init -exit $(FLOW_DIR)/eco_close.tcl > $(FLOW_WORK)/eco_close.log 2>&1 \
-	  || { tail -20 $(FLOW_WORK)/eco_close.log; exit 1; }
-	grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/eco_close.log
-
-$(FLOW_RESULTS)/5_eco_close.odb: $(FLOW_RESULTS)/5_eco_close_place.odb
-	ECO_IN=$< ECO_OUT=$@ ECO_HOLD_PARASITICS=extract $(ECO_ENV) \
-	  openroad -no_init -exit $(FLOW_DIR)/eco_test.tcl > $(FLOW_WORK)/eco_close_test.log 2>&1 \
-	  || { tail -20 $(FLOW_WORK)/eco_close_test.log; exit 1; }
-	grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/eco_close_test.log
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route_base.odb $(FLOW_STAMPS)/eco.sum
+	ECO_SDC=$(ECO_FUNC_SDC) ECO_ROUNDS=$(ECO_ROUNDS) $(ECO_ENV) $(FLOW_DIR)/eco_rounds.sh $< $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 # timing of the routed ECO database in each mode on its own extraction, four
 # threads a mode: make eco-report
-eco-report: $(FLOW_RESULTS)/5_eco_close.odb
+eco-report: $(FLOW_RESULTS)/5_eco.odb
 	for mode in func capture shift; do \
 	  ECO_IN=$< ECO_MODE=$$mode ECO_SDC=$(ECO_FUNC_SDC) $(ECO_ENV) ECO_THREADS=4 \
 	    openroad -no_init -exit $(FLOW_DIR)/eco_report.tcl > $(FLOW_WORK)/eco_report_$$mode.log 2>&1 & \
@@ -133,7 +115,7 @@ eco-report: $(FLOW_RESULTS)/5_eco_close.odb
 	for mode in func capture shift; do grep "^eco:\|^worst slack\|^tns" $(FLOW_WORK)/eco_report_$$mode.log; done; \
 	exit $$status
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco_close.odb $(FLOW_STAMPS)/final.sum
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_STAMPS)/final.sum
 	$(ORFS) do-final
 	cp $@ $(FLOW_RESULTS)/6_final_pre_eco.odb
 	ECO_IN=$(FLOW_RESULTS)/6_final_pre_eco.odb ECO_OUT=$@ openroad -no_init -exit $(FLOW_DIR)/eco_connect.tcl

@@ -1,0 +1,61 @@
+#!/bin/bash
+# usage: eco_rounds.sh ROUTED.odb OUT.odb
+# environment: ECO_ROUNDS, ECO_SDC, ECO_WORK, ECO_THREADS, FLOW_DIR, PLATFORM_DIR
+set -euo pipefail
+input=$1
+output=$2
+work=$ECO_WORK
+mkdir -p "$work"
+
+run() {
+  local script=$1 log=$2
+  shift 2
+  if ! env "$@" openroad -no_init -exit "$FLOW_DIR/$script" > "$log" 2>&1; then
+    tail -20 "$log"
+    echo "eco: $script failed, see $log" >&2
+    exit 1
+  fi
+  grep "^eco:\|^worst slack\|^tns" "$log" || true
+}
+
+for round in $(seq 1 "$ECO_ROUNDS"); do
+  tag=round$round
+  echo "eco: round $round from $input at $(date +%T)"
+  run eco_timing.tcl "$work/$tag.timing.log" ECO_IN="$input" ECO_OUT="$work/$tag.place.odb" \
+    ECO_CHANGED="$work/$tag.changed" ECO_TAG=$tag
+  run eco_test.tcl "$work/$tag.test.log" ECO_IN="$work/$tag.place.odb" ECO_OUT="$work/$tag.odb" \
+    ECO_CHANGED="$work/$tag.changed" ECO_TAG=$tag
+
+  # every mode on the extraction of this round's route, side by side
+  threads=$(( ECO_THREADS > 3 ? ECO_THREADS / 3 : 1 ))
+  pids=()
+  for mode in func capture shift; do
+    env ECO_IN="$work/$tag.odb" ECO_MODE=$mode ECO_TAG=$tag ECO_THREADS=$threads \
+      openroad -no_init -exit "$FLOW_DIR/eco_report.tcl" > "$work/$tag.$mode.log" 2>&1 &
+    pids+=($!)
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || { echo "eco: timing report failed in round $round" >&2; exit 1; }
+  done
+  checks=$(grep -h "^eco-check" "$work/$tag".{func,capture,shift}.log)
+  echo "$checks"
+  if [ "$(echo "$checks" | wc -l)" -ne 3 ]; then
+    echo "eco: a timing report of round $round has no eco-check line" >&2
+    exit 1
+  fi
+  input=$work/$tag.odb
+
+  # met with the plan's margins ends the rounds; the last round must at least meet timing
+  if echo "$checks" | awk '$4 < 0.1 || $6 < 0.05 || $8 > 0 { short = 1 } END { exit short }'; then
+    echo "eco: met with margin after round $round at $(date +%T)"
+    cp "$input" "$output"
+    exit 0
+  fi
+done
+if echo "$checks" | awk '$4 < 0 || $6 < 0 || $8 > 0 { missed = 1 } END { exit missed }'; then
+  echo "eco: met after $ECO_ROUNDS rounds, short of the 0.1 ns setup or 0.05 ns hold margin"
+  cp "$input" "$output"
+  exit 0
+fi
+echo "eco: timing or design rules still missed after $ECO_ROUNDS rounds" >&2
+exit 1
