@@ -2,149 +2,195 @@
 Daphnite-EBR integration
 =========================
 
-Daphnite-EBR is delivered as a square die with 80 pads, 20 on each side.
-The trial synthesis gives a side of about 2,534 um, and the figure is fixed
-at RTL freeze. The core runs from 1.2 V (VDD) and the pad ring from 3.3 V
-(IOVDD). Every signal pad is a 3.3 V CMOS input or output
-without pull resistors. The behaviour of each pin is defined in the
-Interface specification, and this document covers what the board and the
-tester must provide.
+Daphnite-EBR is delivered as a square die of 2,580 um with 80 pads, 20 on
+each side. The side was fixed with the RTL (Design specification, section
+RTL freeze). The core runs from 1.2 V on VDD and the pad ring from 3.3 V on
+IOVDD. Every signal pad is a 3.3 V CMOS input or output without pull
+resistors. The behaviour of each pin is defined in the Interface
+specification, and this document covers what the board and the tester must
+provide and what the layout hand-off contains.
+
+
+Supplies
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Net
+     - Pads
+     - Nominal
+     - Use
+   * - VDD
+     - 5
+     - 1.2 V
+     - core logic, SRAMs and the core side of the pad cells
+   * - VSS
+     - 5
+     - 0 V
+     - core ground
+   * - IOVDD
+     - 4
+     - 3.3 V
+     - pad drivers and receivers
+   * - IOVSS
+     - 4
+     - 0 V
+     - pad ground
+
+Sign-off times the chip at three corners, each with the core and the ring
+supply at the values below. The board must keep both supplies inside the
+slow and fast values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Corner
+     - VDD
+     - IOVDD
+     - Temperature
+   * - slow (slow_1p08V_125C)
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+   * - typical (typ_1p20V_25C)
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+   * - fast (fast_1p32V_m40C)
+     - 1.32 V
+     - 3.6 V
+     - -40 C
+
+The four supply nets run around the pad ring by abutment through the
+corner cells and the pad fillers, so every supply pad of a net feeds the
+same ring. Each side has at least one VDD and one VSS pad. The east and
+north sides, nearest the SRAM column that draws three quarters of the core
+current under BIST, carry three of the five VDD and three of the five VSS
+pads. Their IOVDD and IOVSS pads sit beside the egress groups, which hold
+the 30 mA output drivers. The sign-off power on the BIST run and the static
+drop it causes are given under `Open items`_.
 
 
 Pad map
 =======
 
-Positions are counted from the south end of the west and east sides and
-from the west end of the south and north sides. Signal pad instances are
-named ``u_pad_`` followed by the port name, with an index written as
-``_k`` (``u_pad_eg2_data_3``). The supply pads are ``u_pad_vdd_k``,
-``u_pad_vss_k``, ``u_pad_iovdd_k`` and ``u_pad_iovss_k``, where k is the
-number in parentheses.
+The table lists every pad with the centre of its bond pad. Coordinates are
+in um from the lower left corner of the 2,580 um die outline, which
+encloses the seal ring. Positions are counted from the south end of the west
+and east sides and from the west end of the south and north sides. Bond
+pads are 70 by 70 um on a 97 um pitch, outside the pad cells towards the
+die edge.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 22 22 22 22
+Signal pad instances are named ``u_pad_`` followed by the port name, with
+an index written as ``_k`` (``u_pad_eg2_data_3``). The supply pads are
+``u_pad_vdd_k``, ``u_pad_vss_k``, ``u_pad_iovdd_k`` and ``u_pad_iovss_k``.
+Every output, spi_miso included, uses the 30 mA driver. spi_miso is
+launched on the falling edge of spi_sclk against a 40 ns output delay, so
+after the clock latency and the 3 ns uncertainty it has under 5 ns to drive
+the board's 10 pF, and the 16 mA driver took 4.1 ns at the slow corner.
 
-   * - Position
-     - West (from south)
-     - South (from west)
-     - East (from south)
-     - North (from west)
-   * - 1
-     - in0_clk
-     - in2_clk
-     - IOVSS (1)
-     - VSS (4)
-   * - 2
-     - in0_frame
-     - in2_frame
-     - eg0_clk
-     - eg3_credit
-   * - 3
-     - in0_data[3]
-     - in2_data[3]
-     - eg0_frame
-     - eg3_data[0]
-   * - 4
-     - in0_data[2]
-     - in2_data[2]
-     - eg0_data[3]
-     - eg3_data[1]
-   * - 5
-     - in0_data[1]
-     - in2_data[1]
-     - eg0_data[2]
-     - eg3_data[2]
-   * - 6
-     - in0_data[0]
-     - in2_data[0]
-     - eg0_data[1]
-     - eg3_data[3]
-   * - 7
-     - VDD (0)
-     - VDD (1)
-     - eg0_data[0]
-     - eg3_frame
-   * - 8
-     - in1_clk
-     - in3_clk
-     - eg0_credit
-     - eg3_clk
-   * - 9
-     - in1_frame
-     - in3_frame
-     - IOVDD (1)
-     - VDD (4)
-   * - 10
-     - in1_data[3]
-     - in3_data[3]
-     - VDD (2)
-     - IOVSS (3)
-   * - 11
-     - in1_data[2]
-     - in3_data[2]
-     - VSS (2)
-     - IOVDD (3)
-   * - 12
-     - in1_data[1]
-     - in3_data[1]
-     - IOVSS (2)
-     - VSS (3)
-   * - 13
-     - in1_data[0]
-     - in3_data[0]
-     - eg1_clk
-     - eg2_credit
-   * - 14
-     - VSS (0)
-     - VSS (1)
-     - eg1_frame
-     - eg2_data[0]
-   * - 15
-     - clk_link
-     - clk_core
-     - eg1_data[3]
-     - eg2_data[1]
-   * - 16
-     - spi_sclk
-     - rst_core_n
-     - eg1_data[2]
-     - eg2_data[2]
-   * - 17
-     - spi_cs_n
-     - rst_link_n
-     - eg1_data[1]
-     - eg2_data[3]
-   * - 18
-     - IOVSS (0)
-     - IOVDD (0)
-     - eg1_data[0]
-     - eg2_frame
-   * - 19
-     - spi_mosi
-     - rst_spi_n
-     - eg1_credit
-     - eg2_clk
-   * - 20
-     - spi_miso
-     - test_mode
-     - IOVDD (2)
-     - VDD (3)
+The table is written from the final database by ``scripts/pad_map.py``
+(``make pad-map``), and ``make views`` fails if it differs from that
+database.
 
-Each side has at least one VDD and one VSS pad. The east and north sides,
-nearest the SRAM column that draws three quarters of the core current under
-BIST, carry three of the five VDD and three of the five VSS pads, and their
-IOVDD and IOVSS pads sit beside the egress groups, which hold the 30 mA
-output drivers. spi_miso uses a 30 mA driver as well. Launched on the falling edge against a
-40 ns output delay, it has under 5 ns for the pad into the board's 10 pF once
-the clock latency and the 3 ns uncertainty are taken, and the 16 mA driver
-took 4.1 ns at the slow corner.
+.. pad_map begin: written by scripts/pad_map.py (make pad-map), not by hand
+
+.. csv-table::
+   :header: Side, Position, Pin, Use, Cell, Instance, x (um), y (um)
+   :widths: 8, 8, 14, 12, 20, 20, 9, 9
+
+   west, 1, in0_clk, input, sg13g2_IOPadIn, u_pad_in0_clk, 105.0, 368.0
+   west, 2, in0_frame, input, sg13g2_IOPadIn, u_pad_in0_frame, 105.0, 465.0
+   west, 3, in0_data[3], input, sg13g2_IOPadIn, u_pad_in0_data_3, 105.0, 562.0
+   west, 4, in0_data[2], input, sg13g2_IOPadIn, u_pad_in0_data_2, 105.0, 659.0
+   west, 5, in0_data[1], input, sg13g2_IOPadIn, u_pad_in0_data_1, 105.0, 756.0
+   west, 6, in0_data[0], input, sg13g2_IOPadIn, u_pad_in0_data_0, 105.0, 853.0
+   west, 7, VDD, core supply, sg13g2_IOPadVdd, u_pad_vdd_0, 105.0, 950.0
+   west, 8, in1_clk, input, sg13g2_IOPadIn, u_pad_in1_clk, 105.0, 1047.0
+   west, 9, in1_frame, input, sg13g2_IOPadIn, u_pad_in1_frame, 105.0, 1144.0
+   west, 10, in1_data[3], input, sg13g2_IOPadIn, u_pad_in1_data_3, 105.0, 1241.0
+   west, 11, in1_data[2], input, sg13g2_IOPadIn, u_pad_in1_data_2, 105.0, 1338.0
+   west, 12, in1_data[1], input, sg13g2_IOPadIn, u_pad_in1_data_1, 105.0, 1435.0
+   west, 13, in1_data[0], input, sg13g2_IOPadIn, u_pad_in1_data_0, 105.0, 1532.0
+   west, 14, VSS, core ground, sg13g2_IOPadVss, u_pad_vss_0, 105.0, 1629.0
+   west, 15, clk_link, input, sg13g2_IOPadIn, u_pad_clk_link, 105.0, 1726.0
+   west, 16, spi_sclk, input, sg13g2_IOPadIn, u_pad_spi_sclk, 105.0, 1823.0
+   west, 17, spi_cs_n, input, sg13g2_IOPadIn, u_pad_spi_cs_n, 105.0, 1920.0
+   west, 18, IOVSS, I/O ground, sg13g2_IOPadIOVss, u_pad_iovss_0, 105.0, 2017.0
+   west, 19, spi_mosi, input, sg13g2_IOPadIn, u_pad_spi_mosi, 105.0, 2114.0
+   west, 20, spi_miso, output, sg13g2_IOPadOut30mA, u_pad_spi_miso, 105.0, 2211.0
+   south, 1, in2_clk, input, sg13g2_IOPadIn, u_pad_in2_clk, 368.0, 105.0
+   south, 2, in2_frame, input, sg13g2_IOPadIn, u_pad_in2_frame, 465.0, 105.0
+   south, 3, in2_data[3], input, sg13g2_IOPadIn, u_pad_in2_data_3, 562.0, 105.0
+   south, 4, in2_data[2], input, sg13g2_IOPadIn, u_pad_in2_data_2, 659.0, 105.0
+   south, 5, in2_data[1], input, sg13g2_IOPadIn, u_pad_in2_data_1, 756.0, 105.0
+   south, 6, in2_data[0], input, sg13g2_IOPadIn, u_pad_in2_data_0, 853.0, 105.0
+   south, 7, VDD, core supply, sg13g2_IOPadVdd, u_pad_vdd_1, 950.0, 105.0
+   south, 8, in3_clk, input, sg13g2_IOPadIn, u_pad_in3_clk, 1047.0, 105.0
+   south, 9, in3_frame, input, sg13g2_IOPadIn, u_pad_in3_frame, 1144.0, 105.0
+   south, 10, in3_data[3], input, sg13g2_IOPadIn, u_pad_in3_data_3, 1241.0, 105.0
+   south, 11, in3_data[2], input, sg13g2_IOPadIn, u_pad_in3_data_2, 1338.0, 105.0
+   south, 12, in3_data[1], input, sg13g2_IOPadIn, u_pad_in3_data_1, 1435.0, 105.0
+   south, 13, in3_data[0], input, sg13g2_IOPadIn, u_pad_in3_data_0, 1532.0, 105.0
+   south, 14, VSS, core ground, sg13g2_IOPadVss, u_pad_vss_1, 1629.0, 105.0
+   south, 15, clk_core, input, sg13g2_IOPadIn, u_pad_clk_core, 1726.0, 105.0
+   south, 16, rst_core_n, input, sg13g2_IOPadIn, u_pad_rst_core_n, 1823.0, 105.0
+   south, 17, rst_link_n, input, sg13g2_IOPadIn, u_pad_rst_link_n, 1920.0, 105.0
+   south, 18, IOVDD, I/O supply, sg13g2_IOPadIOVdd, u_pad_iovdd_0, 2017.0, 105.0
+   south, 19, rst_spi_n, input, sg13g2_IOPadIn, u_pad_rst_spi_n, 2114.0, 105.0
+   south, 20, test_mode, input, sg13g2_IOPadIn, u_pad_test_mode, 2211.0, 105.0
+   east, 1, IOVSS, I/O ground, sg13g2_IOPadIOVss, u_pad_iovss_1, 2475.0, 368.0
+   east, 2, eg0_clk, output, sg13g2_IOPadOut30mA, u_pad_eg0_clk, 2475.0, 465.0
+   east, 3, eg0_frame, output, sg13g2_IOPadOut30mA, u_pad_eg0_frame, 2475.0, 562.0
+   east, 4, eg0_data[3], output, sg13g2_IOPadOut30mA, u_pad_eg0_data_3, 2475.0, 659.0
+   east, 5, eg0_data[2], output, sg13g2_IOPadOut30mA, u_pad_eg0_data_2, 2475.0, 756.0
+   east, 6, eg0_data[1], output, sg13g2_IOPadOut30mA, u_pad_eg0_data_1, 2475.0, 853.0
+   east, 7, eg0_data[0], output, sg13g2_IOPadOut30mA, u_pad_eg0_data_0, 2475.0, 950.0
+   east, 8, eg0_credit, input, sg13g2_IOPadIn, u_pad_eg0_credit, 2475.0, 1047.0
+   east, 9, IOVDD, I/O supply, sg13g2_IOPadIOVdd, u_pad_iovdd_1, 2475.0, 1144.0
+   east, 10, VDD, core supply, sg13g2_IOPadVdd, u_pad_vdd_2, 2475.0, 1241.0
+   east, 11, VSS, core ground, sg13g2_IOPadVss, u_pad_vss_2, 2475.0, 1338.0
+   east, 12, IOVSS, I/O ground, sg13g2_IOPadIOVss, u_pad_iovss_2, 2475.0, 1435.0
+   east, 13, eg1_clk, output, sg13g2_IOPadOut30mA, u_pad_eg1_clk, 2475.0, 1532.0
+   east, 14, eg1_frame, output, sg13g2_IOPadOut30mA, u_pad_eg1_frame, 2475.0, 1629.0
+   east, 15, eg1_data[3], output, sg13g2_IOPadOut30mA, u_pad_eg1_data_3, 2475.0, 1726.0
+   east, 16, eg1_data[2], output, sg13g2_IOPadOut30mA, u_pad_eg1_data_2, 2475.0, 1823.0
+   east, 17, eg1_data[1], output, sg13g2_IOPadOut30mA, u_pad_eg1_data_1, 2475.0, 1920.0
+   east, 18, eg1_data[0], output, sg13g2_IOPadOut30mA, u_pad_eg1_data_0, 2475.0, 2017.0
+   east, 19, eg1_credit, input, sg13g2_IOPadIn, u_pad_eg1_credit, 2475.0, 2114.0
+   east, 20, IOVDD, I/O supply, sg13g2_IOPadIOVdd, u_pad_iovdd_2, 2475.0, 2211.0
+   north, 1, VSS, core ground, sg13g2_IOPadVss, u_pad_vss_4, 368.0, 2475.0
+   north, 2, eg3_credit, input, sg13g2_IOPadIn, u_pad_eg3_credit, 465.0, 2475.0
+   north, 3, eg3_data[0], output, sg13g2_IOPadOut30mA, u_pad_eg3_data_0, 562.0, 2475.0
+   north, 4, eg3_data[1], output, sg13g2_IOPadOut30mA, u_pad_eg3_data_1, 659.0, 2475.0
+   north, 5, eg3_data[2], output, sg13g2_IOPadOut30mA, u_pad_eg3_data_2, 756.0, 2475.0
+   north, 6, eg3_data[3], output, sg13g2_IOPadOut30mA, u_pad_eg3_data_3, 853.0, 2475.0
+   north, 7, eg3_frame, output, sg13g2_IOPadOut30mA, u_pad_eg3_frame, 950.0, 2475.0
+   north, 8, eg3_clk, output, sg13g2_IOPadOut30mA, u_pad_eg3_clk, 1047.0, 2475.0
+   north, 9, VDD, core supply, sg13g2_IOPadVdd, u_pad_vdd_4, 1144.0, 2475.0
+   north, 10, IOVSS, I/O ground, sg13g2_IOPadIOVss, u_pad_iovss_3, 1241.0, 2475.0
+   north, 11, IOVDD, I/O supply, sg13g2_IOPadIOVdd, u_pad_iovdd_3, 1338.0, 2475.0
+   north, 12, VSS, core ground, sg13g2_IOPadVss, u_pad_vss_3, 1435.0, 2475.0
+   north, 13, eg2_credit, input, sg13g2_IOPadIn, u_pad_eg2_credit, 1532.0, 2475.0
+   north, 14, eg2_data[0], output, sg13g2_IOPadOut30mA, u_pad_eg2_data_0, 1629.0, 2475.0
+   north, 15, eg2_data[1], output, sg13g2_IOPadOut30mA, u_pad_eg2_data_1, 1726.0, 2475.0
+   north, 16, eg2_data[2], output, sg13g2_IOPadOut30mA, u_pad_eg2_data_2, 1823.0, 2475.0
+   north, 17, eg2_data[3], output, sg13g2_IOPadOut30mA, u_pad_eg2_data_3, 1920.0, 2475.0
+   north, 18, eg2_frame, output, sg13g2_IOPadOut30mA, u_pad_eg2_frame, 2017.0, 2475.0
+   north, 19, eg2_clk, output, sg13g2_IOPadOut30mA, u_pad_eg2_clk, 2114.0, 2475.0
+   north, 20, VDD, core supply, sg13g2_IOPadVdd, u_pad_vdd_3, 2211.0, 2475.0
+
+.. pad_map end
 
 Ingress links 0 and 1 enter on the west and 2 and 3 on the south. Egress
 links 0 and 1 leave on the east, and 2 and 3 on the north, where link 2
 sits at the east end beside the top of the bank column. The SPI pads are at
 the north end of the west side, next to clk_link, and clk_core and the
 reset pads are in the east half of the south side.
+
 
 Clocks
 ======
@@ -182,13 +228,10 @@ Board connections
 Ingress. The sending card launches inI_frame and inI_data on the rising
 edge of its forwarded clock. The sender's clock-to-output and the skew of
 the cable and board between inI_clk and its data must fit in 4.5 ns, and
-the data must not change before the rising edge at the pins.
+the data must not change before the next rising edge at the pins.
 
-Egress. egI_frame and egI_data change 0.05 to 3.2 ns after the rising edge
-of egI_clk at the pins. The receiving card samples them on the next rising
-edge, and its setup time and the skew of the cable and board between
-egI_clk and its data must fit in the remaining 6.5 ns. The timing holds for
-up to 10 pF on each output.
+Egress. egI_clk, egI_frame and egI_data drive the receiving card of link I
+with the timing given in `Egress timing at the pins`_.
 
 Credits. egI_credit comes from the receiving card of egress link I, which
 changes its level once for every slice it frees. Either edge counts as one
@@ -209,8 +252,53 @@ test_mode. Tie test_mode low on the board through a resistor that a tester
 can override.
 
 
+Egress timing at the pins
+=========================
+
+Each egress link forwards its own copy of clk_link on egI_clk. The data
+and the strobe are launched from the same clock tree leaf that drives the
+egI_clk pad, through a fixed delay line in front of their pads, so that they
+change inside the window below at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - egI_frame and egI_data against the rising edge of egI_clk at the pins
+     - Min
+     - Max
+   * - change after the edge
+     - 0.05 ns
+     - 3.2 ns
+   * - left to the receiver's setup and the cable and board skew before the
+       next edge
+     - 6.5 ns
+     -
+   * - load on each output
+     -
+     - 10 pF
+
+The late limit is the 10 ns period less the 6.5 ns output delay and the
+0.3 ns setup uncertainty. The early limit is the 50 ps hold uncertainty.
+Sign-off checks the window with both egI_clk and the data timed from
+clk_link through their own pads, at the slow, typical and fast corners. In
+route-06 the input of each egI_clk pad was within 0.035 ns of the clock
+pins of its five data registers.
+
+The receiving card samples egI_frame and egI_data on the rising edge of
+egI_clk that follows the change. In the Liberty models of the die both
+egI_clk and egI_data are given as delays from clk_link, so the position of
+the data in the window at a given load is the difference of the two arcs.
+In test mode egI_clk carries the clk_core pad clock and is not a reference
+for the scan outputs (see `Test mode and scan`_).
+
+
 Reset sequence
 ==============
+
+Every reset pad is asserted asynchronously and must be held low for at
+least 100 ns with clk_core, clk_link and all four ingress clocks running.
+spi_sclk may be stopped during a reset.
 
 1. Apply the supplies with rst_core_n, rst_link_n and rst_spi_n low,
    test_mode low, spi_cs_n high and spi_sclk low.
@@ -223,24 +311,29 @@ Reset sequence
    Each credit count loads its CREDIT_INIT value.
 7. Start traffic 100 ns or more after the release.
 
+rst_link_n is released last because the credit counts load CREDIT_INIT
+from the configuration at that moment, and they take the reset value of 4
+if rst_spi_n is still low then or was released without a new write since.
+
 rst_link_n alone restarts the links and reloads the credit counts, and
 slices in the core survive it. A slice whose drain was in progress, or had
 ended less than 948 ns before, is sent again whole after the release, so
 a receiving card must drop a slice number that is repeated after a link
-reset. rst_core_n alone clears the slices and the
-counters and keeps the credit counts and the configuration. rst_spi_n alone
-returns the configuration to its reset values, so it must be written again
-before the next release of rst_link_n.
+reset. rst_core_n alone clears the slices and the counters and keeps the
+credit counts and the configuration. rst_spi_n alone returns the
+configuration to its reset values, so it must be written again before the
+next release of rst_link_n.
 
 
-SPI bring-up
-============
+SPI bring-up and BIST
+=====================
 
-A write is three bytes on spi_mosi: the command (0x80 plus the address),
-then the data, high byte first. A read is the command byte (the address
-with bit 7 clear) followed by 20 more clocks, of which the last 16 bring
-the data on spi_miso. The sequence below brings the chip up between steps 4
-and 6 of the reset sequence.
+A write is three bytes on spi_mosi, the command (0x80 plus the address)
+followed by the data, high byte first. A read is the command byte (the
+address with bit 7 clear) followed by 20 more clocks, of which the last 16
+bring the data on spi_miso. The first transfer after rst_spi_n is whole and
+needs no dummy transfer. The sequence below brings the chip up between
+steps 4 and 6 of the reset sequence.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +367,33 @@ and 6 of the reset sequence.
      - after rst_link_n is released, read 0x28 to 0x2B
      - bits 7:0 equal CREDIT_INIT, bits 11:8 are 0
 
-The first transfer after rst_spi_n is whole and needs no dummy transfer.
+Step 7 runs March C- on all nine SRAMs at once. While it runs,
+BIST_STATUS (0x06) reads bit 15 set and the pass bits clear. At the end it
+reads bit 15 clear, bit 14 set and one pass bit for every macro that read
+back every value it wrote.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - BIST_STATUS bit
+     - Macro
+   * - 2o + b (0 to 7)
+     - bank b of output o
+   * - 8
+     - slice table
+   * - 14
+     - done
+   * - 15
+     - running
+
+BIST can be started at any time outside rst_core_n, and a write while it
+runs is ignored. During the run the datapath is held as in a core reset,
+so slices in the core are lost and an egress frame in progress is cut
+without giving its credit back. Running it before rst_link_n is released,
+as in the sequence above, avoids both. The configuration, the counters and
+the credit counts survive BIST, and rst_core_n stops a run and clears
+BIST_STATUS. SPI access continues throughout.
 
 
 Test mode and scan
@@ -282,100 +401,275 @@ Test mode and scan
 
 In test mode every clock domain runs from the clk_core pad at 25 MHz
 (40 ns), the reset pads drive every flip-flop directly, and spi_mosi is the
-scan enable, high to shift and low to capture. The reset pads must be held
-high during shift and capture except where a pattern tests them. The 16
-chains of about 631 flip-flops each take their inputs from the ingress data
-pads and drive the egress data pads. egI_clk carries the clk_core pad clock
-in test mode, and egI_frame and spi_miso are not part of the chains.
+scan enable, high to shift and low to capture.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 14 14 14 58
+
+   * - Mode
+     - test_mode
+     - spi_mosi
+     - Tester
+   * - shift
+     - 1
+     - 1
+     - clk_core at 40 ns, rst_core_n, rst_link_n and rst_spi_n held high
+   * - capture
+     - 1
+     - 0
+     - clk_core at 40 ns, the reset pads high or pulsed where a pattern
+       tests them
+
+Every input other than test_mode and spi_mosi changes between 0 and 10 ns
+after a rising edge of clk_core at its pin. Every output is valid 10 ns
+before the next rising edge and does not change before that edge. clk_link,
+spi_sclk and the ingress clocks are ignored in test mode. egI_clk carries
+the clk_core pad clock, and the tester neither compares it nor uses it as
+a strobe reference. egI_frame and spi_miso are not part of the chains.
+
+Chain K takes its scan input from in(K/4)_data[K mod 4] and drives
+eg(K/4)_data[K mod 4], with K/4 rounded down. The table gives the chains of
+the final netlist. Shift cycles is the number of clocks from a bit at the
+input pad to the same bit at the output pad, and a full load takes as many
+cycles as the longest chain. Lockup latches add no shift cycle.
+
+.. views_chains begin: written by scripts/views_chains.py (make views-chains), not by hand
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 16 16 18
 
    * - Chain
-     - Scan in (pad, position)
-     - Scan out (pad, position)
+     - Scan in
+     - Scan out
+     - Flip-flops
+     - Lockup latches
+     - Shift cycles
    * - 0
-     - in0_data[0], west 6
-     - eg0_data[0], east 7
+     - in0_data[0]
+     - eg0_data[0]
+     - 632
+     - 3
+     - 632
    * - 1
-     - in0_data[1], west 5
-     - eg0_data[1], east 6
+     - in0_data[1]
+     - eg0_data[1]
+     - 632
+     - 1
+     - 632
    * - 2
-     - in0_data[2], west 4
-     - eg0_data[2], east 5
+     - in0_data[2]
+     - eg0_data[2]
+     - 632
+     - 3
+     - 632
    * - 3
-     - in0_data[3], west 3
-     - eg0_data[3], east 4
+     - in0_data[3]
+     - eg0_data[3]
+     - 632
+     - 3
+     - 632
    * - 4
-     - in1_data[0], west 13
-     - eg1_data[0], east 18
+     - in1_data[0]
+     - eg1_data[0]
+     - 633
+     - 1
+     - 633
    * - 5
-     - in1_data[1], west 12
-     - eg1_data[1], east 17
+     - in1_data[1]
+     - eg1_data[1]
+     - 632
+     - 2
+     - 631
    * - 6
-     - in1_data[2], west 11
-     - eg1_data[2], east 16
+     - in1_data[2]
+     - eg1_data[2]
+     - 632
+     - 1
+     - 632
    * - 7
-     - in1_data[3], west 10
-     - eg1_data[3], east 15
+     - in1_data[3]
+     - eg1_data[3]
+     - 632
+     - 1
+     - 632
    * - 8
-     - in2_data[0], south 6
-     - eg2_data[0], north 14
+     - in2_data[0]
+     - eg2_data[0]
+     - 632
+     - 1
+     - 632
    * - 9
-     - in2_data[1], south 5
-     - eg2_data[1], north 15
+     - in2_data[1]
+     - eg2_data[1]
+     - 632
+     - 2
+     - 632
    * - 10
-     - in2_data[2], south 4
-     - eg2_data[2], north 16
+     - in2_data[2]
+     - eg2_data[2]
+     - 632
+     - 0
+     - 632
    * - 11
-     - in2_data[3], south 3
-     - eg2_data[3], north 17
+     - in2_data[3]
+     - eg2_data[3]
+     - 632
+     - 1
+     - 632
    * - 12
-     - in3_data[0], south 13
-     - eg3_data[0], north 3
+     - in3_data[0]
+     - eg3_data[0]
+     - 632
+     - 1
+     - 632
    * - 13
-     - in3_data[1], south 12
-     - eg3_data[1], north 4
+     - in3_data[1]
+     - eg3_data[1]
+     - 632
+     - 0
+     - 632
    * - 14
-     - in3_data[2], south 11
-     - eg3_data[2], north 5
+     - in3_data[2]
+     - eg3_data[2]
+     - 632
+     - 1
+     - 632
    * - 15
-     - in3_data[3], south 10
-     - eg3_data[3], north 6
+     - in3_data[3]
+     - eg3_data[3]
+     - 632
+     - 0
+     - 632
+
+.. views_chains end
+
+The table is traced from the final netlist by ``scripts/views_chains.py``
+(``make views-chains``) with the chain trace of ``make scan-shift``, and
+``make views`` fails if it differs. ``make scan-shift`` also shifts a
+random pattern through every chain in simulation and fails unless each
+returns it after exactly the traced number of cycles. The chain order, the
+lockup rule and the tester timing are derived in the Test modes and scan
+document.
+
 
 Hand-off views
 ==============
 
-The Makefile builds the views below from a clean checkout of the project.
+``make views`` writes the views below into ``build/views`` from the final
+database and GDS of the flow and from the output of a full sign-off run in
+``build/signoff/daphnite``. Each view is then read once by the tool that
+uses it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 40
+   :widths: 22 42 36
 
-   * - View
+   * - File
      - Content
-     - Use
-   * - GDS
-     - final layout of the die with seal ring and fill
-     - tapeout
-   * - LEF
-     - abstract of the die, its outline and pad pins
-     - package and assembly
-   * - Liberty
-     - timing model of the chip at its pins, at the slow, typical and fast
-       corners
-     - timing of the board or of a larger assembly
-   * - netlist
-     - the LVS netlist with pads and supply connections, and the netlist
-       used for timing and simulation
-     - LVS, gate-level simulation
-   * - SPEF
-     - parasitics extracted from the final layout at maximum and minimum RC
-     - timing of the netlist
-   * - SDC
-     - constraints for the func, mbist, shift and capture modes
-     - timing of the netlist in each mode
+     - Read back by
+   * - daphnite.gds
+     - final layout with seal ring and fill, the GDS that sign-off's DRC
+       and LVS judged
+     - KLayout, one top cell daphnite with the 2,580 um outline, a seal
+       ring and fill on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+       TopMetal2
+   * - daphnite.lef
+     - abstract of the die, with signal pins on the Metal5 of the bond
+       pads, supply pins on their TopMetal2 and the occupied layers as
+       obstructions
+     - OpenROAD, read as a library over the final database, with the die
+       size and a pin for every port
+   * - daphnite_slow.lib, daphnite_typ.lib, daphnite_fast.lib
+     - timing model of the die at each corner, in the functional mode with
+       propagated clocks on that corner's extraction
+     - sta, in a board-level wrapper with a clock on each clock pin, with
+       no warning and paths through the model
+   * - daphnite.pg.v
+     - netlist with the pads and the supply connections, written by
+       sign-off from the final database that its LVS compared with the GDS
+     - OpenROAD, linked against the kit's LEF, every supply net reaching
+       its cells
+   * - daphnite.v
+     - the same netlist without supply pins, used by sign-off's timing and
+       gate simulation
+     - sta, with each SPEF and each SDC below
+   * - daphnite_slow.spef, daphnite_typ.spef, daphnite_fast.spef
+     - sign-off's extraction of the final layout, wire capacitance scaled
+       by 1.12 at the slow and 0.88 at the fast corner
+     - sta, every driver with a load annotated
+   * - daphnite_func.sdc, daphnite_mbist.sdc, daphnite_shift.sdc,
+       daphnite_capture.sdc
+     - constraints of each mode as sign-off reads them, written back after
+       reading
+     - sta, with the netlist and a SPEF, reporting worst setup and hold
+       slack
+   * - SHA256SUMS
+     - checksum of every view
+     -
 
-An MBIST simulation on the final netlist, in which every macro passes, goes
-with these views, together with this pad map.
+The SDC files define ideal clocks. Sign-off and the read-back both set
+every clock propagated after reading them, and a user of the netlist and
+SPEF must do the same. The mode files are composed as in the sign-off
+configuration: func from the functional constraints and the scan-data
+exceptions, mbist the same through its own file, and shift and capture
+from their own files. The Liberty models take the functional constraints
+only, because the scan modes run every domain from clk_core and are timed
+on the netlist. Cells with supply pins only are left out of both netlists.
+These are the supply pads, the corner cells, the pad and core fillers and
+the decap, and the bond pads of the supply pads stand for the supply pads
+on their nets.
+
+``make views`` first checks that the final database and GDS are the ones
+whose checksums the sign-off report records. It never runs a flow stage or
+the sign-off itself, so ``make final`` and ``make signoff`` must have run.
+The output folder and the sign-off folder can be given as ``VIEWS_DIR``
+and ``SIGNOFF_DIR``. The target fails if a view is missing or empty, if a
+reading tool exits with an error or prints an error line, if a reader does
+not report its result, and if the pad map or the chain table of this
+document differs from the final database. Its logs are kept in
+``build/views/logs``. ``make views-check`` repeats the read-back on an
+existing folder. ``tests/cases/views_truncate.py`` copies a views folder
+with one view cut short, and ``make views-check`` on that copy fails (for
+a SPEF cut in half, sta stops with a syntax error).
+
+The gate simulation of the bench on the final netlist, which includes the
+BIST run in which every macro passes, is part of sign-off and goes with
+these views, together with the pad map above.
+
+
+Open items
+==========
+
+The design is not signed off. Every figure in this section comes from the
+sign-off record in ``runs/`` and must be replaced by the record of the run
+that signs off, from which the hand-off views must also be built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Item
+     - Figure
+     - Record
+   * - clk_core setup, func and mbist, slow corner
+     - -0.048 ns on one endpoint
+     - signoff-04
+   * - capacitance on one net of the assigner decode, slow corner
+     - 321.3 fF against 300 fF
+     - signoff-04
+   * - hold, every mode and corner
+     - met, worst +0.062 ns
+     - signoff-04
+   * - power on the BIST run
+     - 122.42 mW
+     - signoff-04
+   * - static drop on the BIST run
+     - 0.29% on VDD, 0.42% on VSS, against 1.6%
+     - signoff-04
+
+The views built so far are those of route-06, which signoff-04 judged. The
+scan chain lengths and the pad map in this document are checked against
+the final database by ``make views`` and will follow the signing run
+without editing.
