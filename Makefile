@@ -17,6 +17,7 @@ include flow/flow.mk
 -include scripts/views.mk
 -include scripts/mbist_final.mk
 -include scripts/unit_size.mk
+-include formal/formal.mk
 
 NUM_CORES := $(THREADS)
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb

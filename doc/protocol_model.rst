@@ -102,79 +102,137 @@ never leaves a slot open for good.
 Pipeline model
 ==============
 
-The assigner is modelled with the single-port table SRAM, whose read data is
-registered at the macro pins and is valid two cycles after the request.
-rtl/assigner.sv did not exist when the model was written, so the model
-follows the planned pipeline below and must be checked again against the
-RTL once that module is written.
+The pipeline model follows the assigner as built (``rtl/assigner.sv``), one
+clk_core edge per rule. It holds the slice table macro with its read
+register, the valid and used flip-flops, every pipeline register that a
+decision, a pop or a release acknowledge reads, the in-flight markers, the
+head arbiter, the two registers of the output choice and the holdoff
+counter. The scheduler, the output units and the ingress FIFOs appear only
+through the signals the assigner exchanges with them.
 
 .. list-table:: Stages
    :header-rows: 1
+   :widths: 12 10 78
 
    * - Stage
      - Cycle
      - Work
-   * - select
-     - t - 1
-     - one new operation: a head of an input with no head in flight, or a
-       release from an output (the release transfer)
-   * - read issue
+   * - issue
      - t
-     - SRAM read of index slice[7:0]. It waits while the write stage holds
-       the port
-   * - read data
+     - one operation enters. A release of an output whose release_valid is
+       set and that has no release in flight goes first (lowest output),
+       else a head at the front of an idle input with no head in flight
+       (round robin). Nothing enters while a head is in decide, because that
+       head may write the table in the next cycle. The table address is
+       registered.
+   * - read
      - t + 1
-     - macro access. The word is captured here and overwritten by the
-       write-stage word and by the decide-stage result of the same index
-   * - decide
+     - the macro reads the entry at the edge that ends the cycle
+   * - access
      - t + 2
-     - decision from the captured word and the valid and used flip-flops,
-       which are updated at the end of this cycle
-   * - write
+     - the read register takes the macro output, and the valid and used
+       flags of the index are sampled, at the edge that ends the cycle
+   * - decide
      - t + 3
-     - SRAM write of a join or a new entry
+     - decision from the read register and the sampled flags. The entry and
+       flags of the commit stage, and else of the retire stage, replace them
+       when those stages write the same index. A join or an opening
+       registers the table write.
+   * - commit
+     - t + 4
+     - the macro writes the entry and the flags take the new valid and used
+       bits at the edge that ends the cycle. head_pop (from the one-hot
+       commit_select), the assignment to the scheduler and the output unit,
+       and release_ready leave this stage, and head_busy or release_busy is
+       cleared.
+   * - retire
+     - t + 5
+     - holds the write of the cycle before for forwarding
 
-The environment acts between clock edges. A head of any slice number can
-reach the front of an idle input, an open slot can time out at any cycle,
-and a slot is freed when all its heads have joined or when its release has
-been taken. slot_free is registered from the slot state, so a decision shows
-in it two cycles later.
+A head that finds no entry and no candidate slot, or meets the holdoff,
+is not assigned. It stays at the front of its FIFO and is issued again once
+its head_busy has cleared. The candidate is registered twice after
+slot_free, which is itself registered from the descriptor state, so an
+opening shows in the candidate in the fourth cycle after its decision. The
+holdoff of four cycles after each opening covers the three cycles before.
+No head reaches decide in the third of them, because nothing is issued
+while the opening head is in decide, so in the model a holdoff of two
+cycles still passes and one cycle fails.
 
-The model keeps a sequential table beside the pipeline. A release is applied
-to it at its transfer and a head at its decision, with rule PM-3 below. The
-checks are:
+The environment acts between clock edges:
 
-* every head decision (join, duplicate, tag conflict, late, new) equals the
-  sequential decision, and a join uses a word equal to the sequential entry
-* a new slice gets a slot that is free at the output (no slot handed out
-  twice)
-* a join into an open slot finds the slice in it, and a valid sequential
-  entry points at a slot that holds its slice
-* no input has two heads in flight
-* no deadlock, and the pipeline can always empty
+* A head of any slice number can reach the front of an idle input whose FIFO
+  is not held in reset. A sender repeats a slice number only once no slot
+  holds that slice (the sender rule). Senders that number their slices in
+  order keep it, with the exceptions given under Limits.
+* The scheduler takes the tail of an assigned fragment at any later time.
+* An open slot can time out at any edge, and it completes once every input
+  has joined it. A closed slot ends its drain and hold at any time and is
+  freed at the first edge after that at which its release is not pending or
+  is acknowledged. release_valid and release_slot follow the output unit.
+* The link reset, as the core sees it, rises at any edge and is held for at
+  least four cycles. The FIFO read side is cleared from the edge after the
+  link reset appears until the edge after it ends.
+* The choice stage may pick any output with a free slot, so both values of
+  ASSIGN_MODE and every credit state are covered. The slot is the lowest
+  free one of that output.
 
-Fields that no decision reads (output, slot and mask of an entry that is not
-valid) are undefined in the model. Murphi stops on any read of an undefined
-value, so forwarding that read stale words of that kind would fail the run.
+The model keeps a sequential table beside the pipeline, to which every
+operation is applied at its decide cycle. The checks are:
+
+* the valid and used flags, the tag and, for a valid entry, the output,
+  slot and mask that a decision uses equal the sequential table
+* an opening gets a slot that is free and shown free in slot_free
+* a join goes to a slot that holds its slice, and a valid entry points at a
+  slot that holds its slice
+* a release clears only an entry that points at its own slot, and
+  release_ready reaches an output whose release is valid, for that slice
+* the popped head is the one decided, and an assigned input is idle
+* commit_select equals the decode of commit_source
+* the table is never read and written in one cycle
+* head_busy and release_busy are set exactly while one operation of their
+  input or output is in the pipeline
+* no deadlock, and from every state the pipeline can empty and every slot
+  be freed
+
+Fields that no decision reads are undefined in the model: the output, slot
+and mask of an entry that is not valid, the tag of an unused entry, the
+read register when no operation reaches decide, and the contents of stage
+and commit registers in cycles in which their clock gate is closed. Murphi
+stops on any read of an undefined value, so a forward or a pulse that relied
+on such a field would fail the run.
 
 .. list-table:: Pipeline sizes
    :header-rows: 1
 
    * - Item
      - Model
+     - Chip
    * - inputs
      - 2
+     - 4
    * - outputs, slots per output
      - 1, 1
+     - 4, N
    * - table entries, slice numbers
      - 2, 4 (one tag bit)
+     - 256, 65536
+   * - open holdoff
+     - 4 cycles
+     - 4 cycles
+   * - link reset in clk_core
+     - at least 4 cycles
+     - at least 13 cycles (100 ns)
 
 
 Rules of the specification
 ==========================
 
 These rules were settled while the models were written. Each one is needed,
-because the model fails when it is removed (see Results).
+because the model fails when it is removed (see Results). PM-3 to PM-5 were
+first written for the planned pipeline and are given here in the form the
+RTL takes, which the pipeline model checks. PM-3 in this form has not been
+removed in turn.
 
 .. list-table::
    :header-rows: 1
@@ -194,19 +252,22 @@ because the model fails when it is removed (see Results).
        reloaded count. A drain that had sent its last fragment is not
        repeated.
    * - PM-3
-     - A head whose slice matches a release that was transferred in this
-       cycle or earlier and has not yet been applied to the table is dropped
-       as late. An entry whose slice matches such a release counts as not
-       valid for every head decided after the transfer.
+     - A release is applied to the table in its decide stage, three cycles
+       after its transfer, in order with the heads. A head decided before
+       that still finds the entry valid and joins, and the scheduler refuses
+       the join (PM-7). A head decided after it is late. While the entry is
+       valid, a head of the same index and another slice[15:8] is late, so
+       no other slice can take the entry before the release reaches it.
    * - PM-4
-     - The read-data stage takes the word written by the write stage and the
-       result of the decide stage when they have its index, the decide stage
-       result taking precedence. A read waits while the write stage holds
-       the port. With these two measures no other forwarding is needed.
+     - The decide stage takes the entry and the flags written by the commit
+       stage, and else by the retire stage, when they have its index. No
+       read is issued while a head is in decide, so a read and a write
+       never share the table port. With these two measures no other
+       forwarding is needed.
    * - PM-5
-     - The decide stage treats the slot opened by the operation in the
-       write stage as taken, because slot_free shows it only two cycles after
-       the decision.
+     - After each opening no head opens a slot for four cycles, because the
+       candidate slot shows an opening only in the fourth cycle after its
+       decision.
    * - PM-6
      - A timed-out slot becomes FREE only after the assigner has taken its
        release and no granted word for it is still in the crossbar register.
@@ -230,8 +291,10 @@ drain being far shorter than 256 slice periods.
 Results
 =======
 
-The three findings below were counterexamples to the models as first
-written, before the rule in question was added.
+The first three findings below were counterexamples to the models as first
+written, before the rule in question was added. PF-1 was found on the
+planned pipeline. PF-2 was found on the pipeline as built, with senders
+that could repeat any slice number at any time.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +330,16 @@ written, before the rule in question was added.
        entry. The next head of that index disagrees with the sequential
        table.
      - PM-3. Assigner unit testbench, M2-1
+   * - PF-2
+     - Both inputs send slice s, which opens on output 0 and fills its mask,
+       so the entry is no longer valid, while a fragment of s is still
+       arriving. Slice s + 256 then opens on output 1 and fills its mask
+       too, completes and is freed. Input 0 sends s again. While that head
+       is read, the first slot of s times out, and its release is issued
+       one cycle after the head. The head finds a used entry of another tag
+       and opens s a second time, on output 1, and the release then clears
+       the new entry.
+     - the sender rule of the pipeline model. No bench run
 
 Each rule was then removed in turn from the corrected model, and the run
 gave the counterexample named below. These traces are the scenarios for the
@@ -308,26 +381,57 @@ bench.
      - write to a slot that is not open
      - 10,560
      - M1-1 (the same timing), +test=errors
-   * - PM-4, no decide-stage forward
-     - read of a word never written
-     - 841
-     - M2-2, assigner unit testbench
-   * - PM-4, no write-stage forward
-     - read of a word never written
-     - 686
-     - M2-3, assigner unit testbench
-   * - PM-5
+   * - PM-4, no entry forward from commit
+     - read of an undefined entry field
+     - 348
+     - none
+   * - PM-4, no flag forward from commit
+     - decision on stale valid or used flags
+     - 340
+     - none
+   * - PM-4, no entry forward from retire
+     - read of an undefined entry field
+     - 520
+     - none
+   * - PM-4, no flag forward from retire
+     - decision on stale valid or used flags
+     - 608
+     - none
+   * - PM-4, reads issued while a head is in decide
+     - table read and write in one cycle
+     - 287
+     - none
+   * - PM-5, holdoff of one cycle
      - slot handed out twice
-     - 621
-     - M2-4, assigner unit testbench
+     - 936
+     - none
+   * - PM-6 in the pipeline, release not awaited
+     - valid entry owns its slot
+     - 1,326
+     - none
+   * - head_busy not checked at issue
+     - one head of an input in flight
+     - 70
+     - none
+   * - release_busy not checked at issue
+     - one release of an output in flight
+     - 1,355
+     - none
+   * - a head in decide kept at a link reset
+     - decided head is not at its FIFO front
+     - 122
+     - none
 
-The first seven were run on the one-output configuration with two faults
-and the last three on the pipeline model as run by make. The scenarios are
-listed in full, step by step, with their expected outcome in
-``build/model/scenarios.txt``. The pipeline scenarios need a cycle alignment
-that no pin-level run controls. +test=workload reaches M2-2 and M2-3 without
-controlling the spacing, so those scenarios rest on a directed unit test of
-the assigner.
+The first seven were run on the one-output configuration with two faults,
+and the last ten on the pipeline model as run by make, each with the one
+measure taken out of the model. The message-model scenarios are listed in
+full, step by step, with their expected outcome in
+``build/model/scenarios.txt``. The pipeline traces need a cycle alignment
+that no pin-level run controls, so none of them is a bench run. The
+pipeline model reaches every kind of decision (open, join, another slice on
+the entry, released slice, no slot, holdoff, link reset), both forwards,
+both outcomes of a release and a refused join, each counted by a cover
+statement that fails the run when it is never hit.
 
 .. list-table:: Runs of make model
    :header-rows: 1
@@ -341,26 +445,27 @@ the assigner.
      - 2 outputs, 2 slots each, no faults
      - 694,163
      - 3,315,263
-     - 21
+     - 23
    * - slice_protocol_faults_one_output
      - 1 output, 2 slots, up to 2 faults
      - 3,903,204
      - 17,484,497
-     - 111
+     - 117
    * - slice_protocol_faults_one_slot
      - 2 outputs, 1 slot each, 1 fault
      - 1,356,402
      - 6,661,590
-     - 34
+     - 39
    * - assigner_pipeline
-     - 1 output, 1 slot
-     - 430,009
-     - 1,377,849
-     - 5
+     - 2 inputs, 1 output, 1 slot
+     - 784,563
+     - 1,926,145
+     - 19
 
-Every run reported no error, no deadlock and the liveness property met.
-The times are rumur's own, including the liveness pass, with four threads.
-``make model`` took 3 min 17 s in all, compilation included.
+Every run reported no error, no deadlock and the liveness property met, and
+the pipeline model hit every cover statement. The times are rumur's own,
+including the liveness pass, with four threads. ``make model`` took
+3 min 48 s in all, compilation included.
 
 
 Limits
@@ -379,9 +484,9 @@ None of the runs below finished, so none of them is a result.
    * - message model, 2 outputs with 2 slots, faults unbounded (an earlier version without renumbering)
      - 41.8 million
    * - pipeline model, 2 outputs with 1 slot
-     - 65.05 million
+     - 46.87 million
    * - pipeline model, 1 output with 2 slots
-     - not finished in 300 s
+     - 50.04 million
 
 The models leave out the following.
 
@@ -390,15 +495,35 @@ The models leave out the following.
   Drain order between two timed-out or complete slots of one output
   therefore has no fault run with a second output beside it.
 * A run contains at most two faults.
-* The pipeline model has one slot. PF-1 needs two, and it was found in a
-  two-output run that stopped at its first error (1,150,542 states, 3 s).
-  The corrected pipeline has not completed a run with two slots.
+* The pipeline model has one slot. PF-1 and PF-2 need two, and neither run
+  with two slots finished under the sender rule. Without the rule, two
+  outputs of one slot gave PF-2 after 29,117,068 states (139 s) and one
+  output of two slots after 14,326,182 states (59 s).
 * The release tag check (a release whose entry has been taken by another
   slice) is never exercised in the message model, because a slice may not
   start while a slot still holds an earlier slice of its index. Removing the
   check left the one-output fault run without error.
-* The read stall is a port constraint. Removing it from the model changes
-  no result, because a read and a write never share a cycle in the model.
+* The pipeline model has two inputs, so the head arbiter and the release
+  pick are checked only in their two-way form, and at most one other head
+  can follow an opening through decide.
+* The sender rule of the pipeline model excludes a head of a slice from an
+  input that has already sent it while a slot holds it, so the duplicate
+  decision is not reached there. PF-2 shows what it hides. A chip sender
+  can repeat a number only after the sequence check resynchronizes it,
+  which the check allows at the cost of one fragment, or after rst_link_n.
+  PF-2 needs the repeat, the reuse of the entry by another slice[15:8] and
+  the first slot's timeout within the few cycles between a timeout and its
+  release, which no pin-level run controls.
+* In the pipeline model, the link reset is held for at least four clk_core
+  cycles, fewer than the 13 the specification gives, and no fragment is
+  closed as cut by it, so slots can still time out after it.
+* In the pipeline model, the scheduler is reduced to idle or busy per input,
+  the ingress FIFO to the word at its front, and the output units to the
+  descriptor state, slot_free, the release handshake and an arbitrary drain
+  and hold. The age counter, the 948 ns hold and the credit counter are not
+  modelled, and the assigner is reset only at the start, so rst_core_n,
+  BIST, the macro's BIST port and the clock gates' test enable are left
+  out.
 * Credits are abstract: a slice takes one credit at drain start and the
   receiver returns it. The credit synchronizer, its 6-cycle delay, the
   egress FIFO, eg_room and the serializer are not modelled.

@@ -82,9 +82,12 @@ Two runs, spi and mixed, start from a random state
 reads every register after the power-on reset. A reset synchronizer that
 starts at 0 gives its flops no clearing edge, so they are cleared only by
 the clock edges seen while the reset is held, and a flop behind a clock gate
-needs that gate to open during the reset. Seed 26 of the spi run gives such
-a start for the counters of the status block, both in the RTL and in the
-netlist that the mutant check builds.
+needs that gate to open during the reset. Seed 10 of the spi run gives such
+a start for the counters of the status block in the netlist that the mutant
+check builds. The random start values depend on the design's registers, so
+a register added anywhere can move them. Seed 26, used until commit_select
+was added to the assigner, no longer gives that start, and the mutant check
+then left the counter-gate mutant below as a survivor.
 
 The design's assertions are switched off at the start of every run and on
 again when the power-on reset is released. From a random start the
@@ -459,21 +462,25 @@ disagree with the chip by one credit.
 Mutants out of reach
 ====================
 
-The mutant check of ``signoff/daphnite.toml`` leaves the following
-survivors. The pins cannot show the first, second and fourth, and no run
-reaches the third. None of them has been proved equivalent by the tool.
+The mutant check of ``signoff/daphnite.toml`` left the mutants below as
+survivors. The spi run with seed 10 now catches the counter-gate mutant. The
+other four remain survivors, and each is covered by a proof of the property
+that keeps it from the pins. None of them has been proved equivalent by the
+tool.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 46 30
 
    * - Mutant
      - Reason
+     - Covered by
    * - ``u_mbist.pass`` never reset
      - BIST_STATUS shows the pass bits only while done is set. Done is set
        only at the end of a run, and every run starts by setting all pass
        bits, while every reset that clears pass also clears done. A pass
        value from before a reset is therefore never read.
+     - proof mbist_pass
    * - ``u_core_reset.stage1`` never reset
      - its data input is tied high, so the flop is 1 from the first clk_core
        edge of the power-on reset onwards. Every later rst_core_n then
@@ -482,14 +489,74 @@ reaches the third. None of them has been proved equivalent by the tool.
        specification allows either result for a read whose 8th rising edge
        falls within 4 cycles of the release, and a timeout may fire anywhere
        in a window of 18 cycles, so the cycle cannot be seen at the pins.
+     - proof core_reset for the one-cycle difference. That no pin shows the
+       cycle rests on the windows of the specification and is not proved.
    * - egress skip of a non-head word while idle stuck off
-     - such a word is left only when an underrun cuts an egress frame. No
-       run shows a frame cut outside a reset, including the overload of the
-       credit run, in which heads wait and the ingress FIFOs fill, so no
-       stimulus reaches the skip.
+     - such a word is left only when an underrun cuts an egress frame. The
+       output unit issues a word in nearly every clk_core cycle, while the
+       serializer takes one in 16 link cycles, and a reset of the egress
+       FIFO's write side reaches rd_valid at the same clk_link edge at
+       which the egress itself is reset. No run shows a frame cut outside a
+       reset, including the overload of the credit run.
+     - proof egress_skip for the first sentence. That no frame is cut
+       outside a reset is argued from the rates and is not proved.
+   * - ``u_status.g_counter[0].u_gate.test_enable`` stuck at 0
+     - the counter is cleared at power-on only by clock edges seen during
+       the reset when core_rst_n starts low, and the gate then opens only on
+       its count pulse
+     - +test=spi with ``+verilator+seed+10``, which reads the counter at
+       its start value
    * - SRAM A_REN stuck at 1
      - the macro then writes through to its output during a write. The
        output unit uses the read register only in the cycle after its own
        read, and a read is never issued to a bank that is written in the
-       same cycle, so the written-through word is never used. During BIST the
-       march drives A_BIST_REN instead.
+       same cycle, so the written-through word is never used. During BIST
+       the march drives A_BIST_REN instead.
+     - proof bank_read
+
+Proofs
+------
+
+The proofs in ``formal/`` are run by ``make formal`` with SymbiYosys
+(smtbmc with yices), one ``.sby`` file for each. Each is a k-induction proof
+(``mode prove``), and the target fails when any proof fails or ends
+undecided. ``make formal-cases`` runs each proof by bounded search from reset
+on a copy of the RTL patched with the bug the proof rules out, from
+``tests/cases/formal_*.patch``, and fails unless every case gives a
+counterexample. Assertions named ``h_`` are induction strengthenings and are
+left out of the cases, so that each counterexample is one of the claims.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Proof
+     - Claim
+     - Case
+   * - mbist_pass
+     - every march accepted by mbist sets all pass bits in the next cycle,
+       and done is never set unless a march has been accepted since the
+       last reset
+     - the start no longer sets the pass bits, fails in step 2
+   * - core_reset
+     - with its data input tied high, a reset_synchronizer whose first
+       stage is never reset gives q equal to the unit's, except in the one
+       cycle before the unit releases q, in which it is already high
+     - the second stage kept through the reset, fails in step 1
+   * - bank_read
+     - in output_unit, every data word pushed to the egress FIFO comes from
+       a read of its own bank two cycles before, with that bank not written
+       in that cycle
+     - the read no longer waits for a write to its bank, fails in step 21
+   * - egress_skip
+     - in egress, a word other than a head is skipped only after an
+       underrun has cut a frame since the last reset, given a FIFO that
+       holds each head followed by its data words
+     - the payload length halved, fails in step 22
+
+Every proof assumes reset in its first step. The macros are black boxes, the
+clock gate cell is modelled as a latch and an AND gate and the delay cell as
+a buffer. The RTL's own assertions in the units are left out of the proofs.
+bank_read runs with clk_core toggling on every solver step, so that the
+clock gates act, and the other three treat their asynchronous resets as
+synchronous.

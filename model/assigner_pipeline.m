@@ -4,17 +4,24 @@ const
   SLOTS: 1;
   ENTRIES: 2;
   SLICES: 4;
+  OPEN_HOLDOFF: 4;
+  RESET_CYCLES: 4;
+
+  -- the pipeline's source field names an input for a head and an output for a release
+  SOURCES: 2;
 
 type
   input_t: 0..INPUTS-1;
   output_t: 0..OUTPUTS-1;
   slot_t: 0..SLOTS-1;
+  source_t: 0..SOURCES-1;
   slice_t: 0..SLICES-1;
   index_t: 0..ENTRIES-1;
   tag_t: 0..SLICES/ENTRIES-1;
-
-  -- select choice: 0 none, then one per input, then one per slot
-  choice_t: 0..INPUTS+OUTPUTS*SLOTS;
+  holdoff_t: 0..OPEN_HOLDOFF;
+  reset_count_t: 0..RESET_CYCLES;
+  count_t: 0..4;
+  free_t: array [slot_t] of boolean;
 
   word_t: record
     tag: tag_t;
@@ -29,57 +36,117 @@ type
     word: word_t;
   end;
 
-  kind_t: enum { HEAD, RELEASE };
-
   stage_t: record
     full: boolean;
-    kind: kind_t;
-    input: input_t;
+    release: boolean;
+    source: source_t;
     slice: slice_t;
-    word: word_t;
   end;
 
-  write_t: record
-    write: boolean;
-    opened: boolean;
+  decide_t: record
+    full: boolean;
+    release: boolean;
+    source: source_t;
+    slice: slice_t;
+    was_valid: boolean;
+    was_used: boolean;
+  end;
+
+  commit_t: record
+    head: boolean;
+    release: boolean;
+    assign: boolean;
+    drop: boolean;
+    new: boolean;
+    write_entry: boolean;
+    write_flags: boolean;
+    source: source_t;
+    select: array [source_t] of boolean;
+    slice: slice_t;
+    entry: word_t;
+    valid: boolean;
+  end;
+
+  retire_t: record
+    write_entry: boolean;
+    write_flags: boolean;
     index: index_t;
+    entry: word_t;
+    valid: boolean;
+  end;
+
+  port_t: record
+    select: boolean;
+    write: boolean;
+    address: index_t;
     word: word_t;
   end;
 
-  decision_t: enum { JOIN, DUPLICATE, CONFLICT, LATE, NEW };
-
-  input_state_t: enum { IN_IDLE, IN_WAITING, IN_FLIGHT, IN_BUSY };
+  candidate_t: record
+    valid: boolean;
+    output: output_t;
+    slot: slot_t;
+  end;
 
   input_rec_t: record
-    state: input_state_t;
+    head: boolean;
     slice: slice_t;
+    busy: boolean;
   end;
 
-  slot_state_t: enum { SLOT_FREE, SLOT_OPEN, SLOT_TIMED_OUT, SLOT_RELEASED };
+  slot_state_t: enum { SLOT_FREE, SLOT_OPEN, SLOT_CLOSED };
 
   slot_rec_t: record
     state: slot_state_t;
     slice: slice_t;
     joined: array [input_t] of boolean;
+    pending: boolean;
+    drained: boolean;
   end;
 
 var
+  -- slice table macro and its read register
   sram: array [index_t] of word_t;
+  macro_out: word_t;
+  read_data: word_t;
+  port: port_t;
+
   valid: array [index_t] of boolean;
   used: array [index_t] of boolean;
 
-  select_stage: stage_t;
-  issue_stage: stage_t;
+  -- pipeline
   read_stage: stage_t;
-  decide_stage: stage_t;
-  write_stage: write_t;
+  access_stage: stage_t;
+  decide_stage: decide_t;
+  commit: commit_t;
+  retire: retire_t;
 
+  head_busy: array [input_t] of boolean;
+  release_busy: array [output_t] of boolean;
+  head_last: input_t;
+
+  -- output choice
+  slot_free: array [output_t] of free_t;
+  choice_free: array [output_t] of free_t;
+  candidate: candidate_t;
+  holdoff: holdoff_t;
+
+  -- link reset as seen in clk_core, and the ingress fifo read side
+  link_reset: boolean;
+  reset_count: reset_count_t;
+  fifo_reset: boolean;
+
+  -- environment
   input: array [input_t] of input_rec_t;
   slot: array [output_t] of array [slot_t] of slot_rec_t;
-  slot_free: array [output_t] of array [slot_t] of boolean;
+  release_valid: array [output_t] of boolean;
+  release_slot: array [output_t] of slot_t;
 
-  -- ghost: the table as a sequential assigner would hold it
+  -- the table as a sequential assigner would hold it
   ideal: array [index_t] of entry_t;
+
+  -- slices each input has sent while a slot holds them
+  sent: array [input_t] of array [slice_t] of boolean;
 
 function index_of(s: slice_t): index_t;
 begin
@@ -91,79 +158,82 @@ begin
   return s / ENTRIES;
 end;
 
-function choice_output(c: choice_t): output_t;
+function full_mask(w: word_t): boolean;
 begin
-  return (c - INPUTS - 1) / SLOTS;
+  return forall j: input_t do w.mask[j] endforall;
 end;
 
-function choice_slot(c: choice_t): slot_t;
+function any_free(f: free_t): boolean;
 begin
-  return (c - INPUTS - 1) % SLOTS;
+  return exists k: slot_t do f[k] endexists;
 end;
 
-function choice_valid(c: choice_t): boolean;
+function first_free(f: free_t): slot_t;
 begin
-  if select_stage.full & write_stage.write & issue_stage.full then
-    return c = 0;
-  elsif c = 0 then
-    return true;
-  elsif c <= INPUTS then
-    return input[c - 1].state = IN_WAITING;
-  else
-    return slot[choice_output(c)][choice_slot(c)].state = SLOT_TIMED_OUT;
-  endif;
-end;
-
-function classify(v: boolean; u: boolean; w: word_t; s: slice_t; i: input_t): decision_t;
-begin
-  if v then
-    if w.tag != tag_of(s) then
-      return CONFLICT;
-    elsif w.mask[i] then
-      return DUPLICATE;
-    else
-      return JOIN;
+  for k: slot_t do
+    if f[k] then
+      return k;
     endif;
-  elsif u & w.tag = tag_of(s) then
-    return LATE;
-  else
-    return NEW;
-  endif;
+  endfor;
+  return 0;
 end;
 
--- a release transferred in this cycle or earlier and not yet decided
-function released_ahead(s: slice_t; c: choice_t): boolean;
+function holds_head(stage: stage_t; i: input_t): boolean;
 begin
-  if c > INPUTS then
-    if slot[choice_output(c)][choice_slot(c)].slice = s then
-      return true;
-    endif;
-  endif;
-  return (select_stage.full & select_stage.kind = RELEASE & select_stage.slice = s)
-         | (issue_stage.full & issue_stage.kind = RELEASE & issue_stage.slice = s)
-         | (read_stage.full & read_stage.kind = RELEASE & read_stage.slice = s);
+  return stage.full & !stage.release & stage.source = i;
 end;
 
-function free_slot(o: output_t; k: slot_t): boolean;
+function heads_in_flight(i: input_t): count_t;
+var n: count_t;
 begin
-  return slot_free[o][k]
-         & !(write_stage.opened & write_stage.word.output = o & write_stage.word.slot = k);
+  n := 0;
+  if holds_head(read_stage, i) then n := n + 1; endif;
+  if holds_head(access_stage, i) then n := n + 1; endif;
+  if decide_stage.full & !decide_stage.release & decide_stage.source = i then n := n + 1; endif;
+  if commit.head & commit.source = i then n := n + 1; endif;
+  return n;
 end;
 
-function any_free_slot(): boolean;
+function releases_in_flight(o: output_t): count_t;
+var n: count_t;
 begin
-  return exists o: output_t do exists k: slot_t do free_slot(o, k) endexists endexists;
+  n := 0;
+  if read_stage.full & read_stage.release & read_stage.source = o then n := n + 1; endif;
+  if access_stage.full & access_stage.release & access_stage.source = o then n := n + 1; endif;
+  if decide_stage.full & decide_stage.release & decide_stage.source = o then n := n + 1; endif;
+  if commit.release & commit.source = o then n := n + 1; endif;
+  return n;
 end;
 
-procedure clear_stage(var stage: stage_t);
+function held(s: slice_t): boolean;
+begin
+  return exists o: output_t do exists k: slot_t do
+    slot[o][k].state != SLOT_FREE & slot[o][k].slice = s
+  endexists endexists;
+end;
+
+procedure empty_stage(var stage: stage_t);
 begin
   undefine stage;
   stage.full := false;
 end;
 
+procedure free_slot(o: output_t; k: slot_t);
+begin
+  undefine slot[o][k];
+  slot[o][k].state := SLOT_FREE;
+  slot[o][k].pending := false;
+  slot[o][k].drained := false;
+end;
+
 startstate
 begin
   undefine sram;
+  undefine macro_out;
+  undefine read_data;
+  undefine port;
+  port.select := false;
+  port.write := false;
   for x: index_t do
     valid[x] := false;
     used[x] := false;
@@ -171,239 +241,572 @@ begin
     ideal[x].valid := false;
     ideal[x].used := false;
   endfor;
-  clear_stage(select_stage);
-  clear_stage(issue_stage);
-  clear_stage(read_stage);
-  clear_stage(decide_stage);
-  undefine write_stage;
-  write_stage.write := false;
-  write_stage.opened := false;
+
+  empty_stage(read_stage);
+  empty_stage(access_stage);
+  undefine decide_stage;
+  decide_stage.full := false;
+
+  undefine commit;
+  commit.head := false;
+  commit.release := false;
+  commit.assign := false;
+  commit.drop := false;
+  commit.new := false;
+  commit.write_entry := false;
+  commit.write_flags := false;
+  undefine retire;
+  retire.write_entry := false;
+  retire.write_flags := false;
+
   for i: input_t do
+    head_busy[i] := false;
+    for s: slice_t do
+      sent[i][s] := false;
+    endfor;
     undefine input[i];
-    input[i].state := IN_IDLE;
+    input[i].head := false;
+    input[i].busy := false;
   endfor;
+  head_last := INPUTS - 1;
+
   for o: output_t do
+    release_busy[o] := false;
+    release_valid[o] := false;
+    undefine release_slot[o];
     for k: slot_t do
-      undefine slot[o][k];
-      slot[o][k].state := SLOT_FREE;
+      free_slot(o, k);
       slot_free[o][k] := true;
+      choice_free[o][k] := false;
     endfor;
   endfor;
+  undefine candidate;
+  candidate.valid := false;
+  holdoff := 0;
+
+  link_reset := false;
+  reset_count := 0;
+  fifo_reset := false;
 end;
 
--- inputs and outputs between clock edges
+-- environment, between clock edges. A sender numbers its slices in order, so it
+-- sends a slice number again only once no slot holds that slice.
 ruleset i: input_t; s: slice_t do
   rule "head reaches the fifo front"
-    input[i].state = IN_IDLE
+    !input[i].head & !input[i].busy & !link_reset & !fifo_reset & !sent[i][s]
   ==>
   begin
-    input[i].state := IN_WAITING;
+    input[i].head := true;
     input[i].slice := s;
   end;
 endruleset;
 
 ruleset i: input_t do
-  rule "fragment ends"
-    input[i].state = IN_BUSY
+  rule "scheduler takes the tail"
+    input[i].busy
   ==>
   begin
-    undefine input[i];
-    input[i].state := IN_IDLE;
+    input[i].busy := false;
   end;
 endruleset;
 
 ruleset o: output_t; k: slot_t do
-
   rule "slot times out"
     slot[o][k].state = SLOT_OPEN
   ==>
   begin
-    slot[o][k].state := SLOT_TIMED_OUT;
+    slot[o][k].state := SLOT_CLOSED;
+    slot[o][k].pending := true;
+    slot[o][k].drained := false;
   end;
 
-  rule "slot drained"
-    (slot[o][k].state = SLOT_OPEN & forall j: input_t do slot[o][k].joined[j] endforall)
-    | slot[o][k].state = SLOT_RELEASED
+  rule "slot completes"
+    slot[o][k].state = SLOT_OPEN & forall j: input_t do slot[o][k].joined[j] endforall
   ==>
   begin
-    undefine slot[o][k];
-    slot[o][k].state := SLOT_FREE;
+    slot[o][k].state := SLOT_CLOSED;
+    slot[o][k].pending := false;
+    slot[o][k].drained := false;
   end;
 
+  rule "drain and hold end"
+    slot[o][k].state = SLOT_CLOSED & !slot[o][k].drained
+  ==>
+  begin
+    slot[o][k].drained := true;
+  end;
 endruleset;
 
--- clock edge
-ruleset c: choice_t; o: output_t; k: slot_t do
+rule "link reset asserted"
+  !link_reset & !fifo_reset
+==>
+begin
+  link_reset := true;
+  reset_count := 0;
+end;
+
+rule "link reset released"
+  link_reset & reset_count = RESET_CYCLES
+==>
+begin
+  link_reset := false;
+end;
+
+-- clock edge, with c the output that the choice stage picks among those with a free slot
+ruleset c: output_t do
   rule "clock"
-    choice_valid(c) & (free_slot(o, k) | (!any_free_slot() & o = 0 & k = 0))
+    choice_free[c][first_free(choice_free[c])] | !exists p: output_t do any_free(choice_free[p]) endexists & c = 0
   ==>
-  var stall: boolean;
-      outcome: write_t;
-      word: word_t;
-      x: index_t;
-      seen: boolean;
-      ideal_decision: decision_t;
-      decision: decision_t;
-      next_free: array [output_t] of array [slot_t] of boolean;
+  var
+    head_request: array [input_t] of boolean;
+    release_request: array [output_t] of boolean;
+    issue_open: boolean;
+    issue_release: boolean;
+    issue_head: boolean;
+    issue: boolean;
+    head_grant: input_t;
+    release_pick: output_t;
+    issue_stage: stage_t;
+
+    x: index_t;
+    current_entry: word_t;
+    current_valid: boolean;
+    current_used: boolean;
+    tag_match: boolean;
+    live: boolean;
+    released: boolean;
+    own: boolean;
+    decide_head: boolean;
+    head_join: boolean;
+    head_late: boolean;
+    head_fresh: boolean;
+    head_open: boolean;
+    release_clear: boolean;
+    write_entry: boolean;
+    next_entry: word_t;
+
+    pop: array [input_t] of boolean;
+    accept: array [output_t] of boolean;
+    opening: array [output_t] of array [slot_t] of boolean;
+    freeing: array [output_t] of array [slot_t] of boolean;
+    free_next: array [output_t] of free_t;
+    next_release_valid: array [output_t] of boolean;
+
+    next_commit: commit_t;
+    next_decide: decide_t;
+    next_port: port_t;
+    next_read_data: word_t;
   begin
-    for p: output_t do
-      for m: slot_t do
-        next_free[p][m] := slot[p][m].state = SLOT_FREE;
-      endfor;
+    -- issue
+    for i: input_t do
+      head_request[i] := input[i].head & !input[i].busy & !head_busy[i] & !link_reset;
+    endfor;
+    for o: output_t do
+      release_request[o] := release_valid[o] & !release_busy[o];
+    endfor;
+    issue_open := !(decide_stage.full & !decide_stage.release);
+    issue_release := issue_open & exists o: output_t do release_request[o] endexists;
+    issue_head := issue_open & !issue_release & exists i: input_t do head_request[i] endexists;
+    issue := issue_release | issue_head;
+
+    head_grant := 0;
+    for step: 1..INPUTS do
+      if head_request[(head_last + INPUTS + 1 - step) % INPUTS] then
+        head_grant := (head_last + INPUTS + 1 - step) % INPUTS;
+      endif;
+    endfor;
+    release_pick := 0;
+    for step: 1..OUTPUTS do
+      if release_request[OUTPUTS - step] then
+        release_pick := OUTPUTS - step;
+      endif;
     endfor;
 
-    -- release transfer, applied to the sequential table at once
-    if c > INPUTS then
-      alias target: slot[choice_output(c)][choice_slot(c)] do
-        alias e: ideal[index_of(target.slice)] do
-          if e.valid & e.word.tag = tag_of(target.slice) then
-            e.valid := false;
-          endif;
-        endalias;
-      endalias;
+    undefine issue_stage;
+    issue_stage.full := issue;
+    if issue_release then
+      issue_stage.release := true;
+      issue_stage.source := release_pick;
+      issue_stage.slice := slot[release_pick][release_slot[release_pick]].slice;
+    elsif issue_head then
+      issue_stage.release := false;
+      issue_stage.source := head_grant;
+      issue_stage.slice := input[head_grant].slice;
     endif;
 
-    -- decide
-    undefine outcome;
-    outcome.write := false;
-    outcome.opened := false;
+    -- decide, from the word read two cycles ago and the two younger writes
+    decide_head := false;
+    head_join := false;
+    head_late := false;
+    head_fresh := false;
+    head_open := false;
+    release_clear := false;
+    undefine next_entry;
     if decide_stage.full then
       alias d: decide_stage do
         x := index_of(d.slice);
-        word := d.word;
-        if d.kind = RELEASE then
-          if valid[x] & word.tag = tag_of(d.slice) then
-            valid[x] := false;
+        current_entry := read_data;
+        if retire.write_entry then
+          if retire.index = x then
+            current_entry := retire.entry;
+          endif;
+        endif;
+        if commit.write_entry then
+          if index_of(commit.slice) = x then
+            current_entry := commit.entry;
+          endif;
+        endif;
+        current_valid := d.was_valid;
+        current_used := d.was_used;
+        if retire.write_flags then
+          if retire.index = x then
+            current_valid := retire.valid;
+            current_used := true;
+          endif;
+        endif;
+        if commit.write_flags then
+          if index_of(commit.slice) = x then
+            current_valid := commit.valid;
+            current_used := true;
+          endif;
+        endif;
+
+        -- the entry must read as a sequential table would hold it
+        assert current_valid = ideal[x].valid & current_used = ideal[x].used
+          "decision on stale valid or used flags";
+        tag_match := false;
+        if current_valid | current_used then
+          assert current_entry.tag = ideal[x].word.tag "decision on a stale tag";
+          tag_match := current_entry.tag = tag_of(d.slice);
+        endif;
+        if current_valid then
+          assert current_entry.output = ideal[x].word.output
+                 & current_entry.slot = ideal[x].word.slot
+                 & forall j: input_t do current_entry.mask[j] = ideal[x].word.mask[j] endforall
+            "decision on a stale entry";
+        endif;
+
+        live := current_valid & tag_match;
+        released := !current_valid & current_used & tag_match;
+
+        if d.release then
+          release_clear := live;
+          if live then
+            assert current_entry.output = d.source
+                   & current_entry.slot = release_slot[d.source]
+              "release clears the entry of another slot";
           endif;
         else
-          seen := valid[x];
-          if seen then
-            if released_ahead(word.tag * ENTRIES + x, c) then
-              seen := false;
-            endif;
+          decide_head := true;
+          own := false;
+          if live then
+            own := current_entry.mask[d.source];
           endif;
-          decision := classify(seen, used[x], word, d.slice, d.input);
-          ideal_decision := classify(ideal[x].valid, ideal[x].used, ideal[x].word, d.slice, d.input);
-
-          -- A release is applied three cycles after its transfer. A head of
-          -- that slice in between is late, or it could reopen the slice and
-          -- lose the new entry to the release.
-          if released_ahead(d.slice, c) then
-            decision := LATE;
-            ideal_decision := LATE;
+          -- a head that meets a link reset is abandoned
+          if !link_reset then
+            assert input[d.source].head & input[d.source].slice = d.slice
+              "decided head is not at its fifo front";
+            head_join := live & !own;
+            head_late := (current_valid & !tag_match) | (live & own) | released;
+            head_fresh := !current_valid & !released;
+            head_open := head_fresh & candidate.valid & holdoff = 0;
           endif;
-          assert decision = ideal_decision "decision made on stale table data";
+        endif;
 
-          switch decision
-          case JOIN:
-            assert word = ideal[x].word "join made on a stale entry";
-            word.mask[d.input] := true;
-            ideal[x].word.mask[d.input] := true;
-            if forall j: input_t do word.mask[j] endforall then
-              valid[x] := false;
-              ideal[x].valid := false;
-            endif;
-            outcome.write := true;
-            outcome.index := x;
-            outcome.word := word;
-            alias target: slot[word.output][word.slot] do
-              if target.state = SLOT_OPEN then
-                assert target.slice = d.slice "join to a slot of another slice";
-                target.joined[d.input] := true;
-              endif;
-            endalias;
-            input[d.input].state := IN_BUSY;
-
-          case NEW:
-            if any_free_slot() then
-              assert slot[o][k].state = SLOT_FREE "slot handed out twice";
-              undefine word;
-              word.tag := tag_of(d.slice);
-              word.output := o;
-              word.slot := k;
-              for j: input_t do
-                word.mask[j] := (j = d.input);
-              endfor;
-              valid[x] := true;
-              used[x] := true;
-              ideal[x].valid := true;
-              ideal[x].used := true;
-              ideal[x].word := word;
-              outcome.write := true;
-              outcome.opened := true;
-              outcome.index := x;
-              outcome.word := word;
-              slot[o][k].state := SLOT_OPEN;
-              slot[o][k].slice := d.slice;
-              for j: input_t do
-                slot[o][k].joined[j] := (j = d.input);
-              endfor;
-              input[d.input].state := IN_BUSY;
-            else
-              -- no free slot, the head stays at the fifo front
-              input[d.input].state := IN_WAITING;
-            endif;
-
+        if head_join | head_open then
+          next_entry.tag := tag_of(d.slice);
+          if live then
+            next_entry.output := current_entry.output;
+            next_entry.slot := current_entry.slot;
+            for j: input_t do
+              next_entry.mask[j] := current_entry.mask[j] | (j = d.source);
+            endfor;
           else
-            input[d.input].state := IN_BUSY;
-          endswitch;
+            next_entry.output := candidate.output;
+            next_entry.slot := candidate.slot;
+            for j: input_t do
+              next_entry.mask[j] := j = d.source;
+            endfor;
+          endif;
+          ideal[x].valid := !full_mask(next_entry);
+          ideal[x].used := true;
+          ideal[x].word := next_entry;
+        endif;
+        if release_clear then
+          ideal[x].valid := false;
         endif;
       endalias;
     endif;
+    write_entry := head_join | head_open;
+    assert !(issue & write_entry) "table read and write in one cycle";
 
-    -- the write stage holds the port, so a read waits
-    stall := write_stage.write & issue_stage.full;
+    -- every decision is reached
+    cover "head opens a slot" head_open;
+    cover "head joins" head_join;
+    cover "head of another slice on the entry dropped" head_late & current_valid & !tag_match;
+    cover "head of a released slice dropped" head_late & released;
+    cover "head waits for a slot" head_fresh & !candidate.valid;
+    cover "head waits for the holdoff" head_fresh & candidate.valid & holdoff > 0;
+    cover "head abandoned at a link reset" decide_head & link_reset;
+    cover "release clears its entry" release_clear;
+    cover "release finds its entry closed" decide_stage.full & decide_stage.release & !live;
+    cover "entry taken from the commit stage"
+      decide_stage.full & commit.write_entry & index_of(commit.slice) = x;
+    cover "entry taken from the retire stage"
+      decide_stage.full & retire.write_entry & retire.index = x
+      & !(commit.write_entry & index_of(commit.slice) = x);
 
-    if write_stage.write then
-      sram[write_stage.index] := write_stage.word;
-    endif;
-
-    -- forwarding into the read data stage from the write and decide stages
-    if read_stage.full then
-      if write_stage.write & write_stage.index = index_of(read_stage.slice) then
-        read_stage.word := write_stage.word;
+    -- commit stage pops, openings, joins and release acknowledges
+    for s: source_t do
+      if commit.head | commit.release then
+        assert commit.select[s] = (commit.source = s) "decoded source differs from the source";
       endif;
-      if outcome.write & outcome.index = index_of(read_stage.slice) then
-        read_stage.word := outcome.word;
+    endfor;
+    for i: input_t do
+      pop[i] := commit.assign & commit.select[i] & input[i].head;
+      if commit.assign & commit.source = i then
+        assert !input[i].busy "assignment to an input that is not idle";
+        assert pop[i] "assignment without a head to pop";
+        assert input[i].slice = commit.slice "pop of a head that was not decided";
       endif;
-    endif;
+    endfor;
 
-    -- advance
-    write_stage := outcome;
-    decide_stage := read_stage;
-    if stall then
-      clear_stage(read_stage);
-    else
-      read_stage := issue_stage;
-      if read_stage.full then
-        read_stage.word := sram[index_of(read_stage.slice)];
+    for o: output_t do
+      accept[o] := false;
+      for k: slot_t do
+        opening[o][k] := false;
+      endfor;
+    endfor;
+    if commit.assign & !commit.drop then
+      alias target: slot[commit.entry.output][commit.entry.slot] do
+        if commit.new then
+          assert target.state = SLOT_FREE "slot handed out twice";
+          assert slot_free[commit.entry.output][commit.entry.slot] "open of a slot not shown free";
+          opening[commit.entry.output][commit.entry.slot] := true;
+        else
+          assert target.state != SLOT_FREE "join to a free slot";
+          assert target.slice = commit.slice "join to a slot of another slice";
+        endif;
+      endalias;
+    endif;
+    for o: output_t do
+      if commit.release & commit.select[o] then
+        assert release_valid[o] "release acknowledged without a request";
+        assert slot[o][release_slot[o]].pending & slot[o][release_slot[o]].slice = commit.slice
+          "release acknowledged for another slice";
+        accept[o] := true;
       endif;
-      issue_stage := select_stage;
-      clear_stage(select_stage);
-    endif;
+    endfor;
 
-    -- select
-    if c > 0 then
-      select_stage.full := true;
-      if c <= INPUTS then
-        select_stage.kind := HEAD;
-        select_stage.input := c - 1;
-        select_stage.slice := input[c - 1].slice;
-        input[c - 1].state := IN_FLIGHT;
+    for o: output_t do
+      for k: slot_t do
+        freeing[o][k] := slot[o][k].state = SLOT_CLOSED & slot[o][k].drained
+                         & (!slot[o][k].pending | (accept[o] & release_slot[o] = k));
+        free_next[o][k] := (slot[o][k].state = SLOT_FREE & !opening[o][k]) | freeing[o][k];
+      endfor;
+      if accept[o] then
+        next_release_valid[o] := false;
       else
-        select_stage.kind := RELEASE;
-        select_stage.slice := slot[choice_output(c)][choice_slot(c)].slice;
-        slot[choice_output(c)][choice_slot(c)].state := SLOT_RELEASED;
+        next_release_valid[o] := release_valid[o]
+                                 | exists k: slot_t do slot[o][k].pending endexists;
+        if !release_valid[o] & next_release_valid[o] then
+          for step: 1..SLOTS do
+            if slot[o][SLOTS - step].pending then
+              release_slot[o] := SLOTS - step;
+            endif;
+          endfor;
+        endif;
+      endif;
+    endfor;
+
+    for o: output_t do
+      if accept[o] then
+        slot[o][release_slot[o]].pending := false;
+      endif;
+      for k: slot_t do
+        if freeing[o][k] then
+          free_slot(o, k);
+        endif;
+      endfor;
+      release_valid[o] := next_release_valid[o];
+      if !release_valid[o] then
+        undefine release_slot[o];
+      endif;
+    endfor;
+
+    if commit.assign & !commit.drop then
+      if commit.new then
+        alias target: slot[commit.entry.output][commit.entry.slot] do
+          target.state := SLOT_OPEN;
+          target.slice := commit.slice;
+          target.pending := false;
+          target.drained := false;
+          for j: input_t do
+            target.joined[j] := j = commit.source;
+          endfor;
+        endalias;
+      else
+        alias target: slot[commit.entry.output][commit.entry.slot] do
+          -- a join into a slot that no longer accepts is refused and the input discards
+          cover "join refused by a closed slot" target.state != SLOT_OPEN;
+          if target.state = SLOT_OPEN then
+            target.joined[commit.source] := true;
+          endif;
+        endalias;
       endif;
     endif;
 
-    slot_free := next_free;
+    for i: input_t do
+      if pop[i] then
+        sent[i][input[i].slice] := true;
+        undefine input[i].slice;
+        input[i].head := false;
+      endif;
+      if commit.assign & commit.source = i then
+        input[i].busy := true;
+      endif;
+    endfor;
 
-    -- Fields that no decision reads are dropped to keep the state space
-    -- small. A read of one of them is an error, so forwarding that relied
-    -- on them would be caught.
+    -- in-flight markers, cleared by the commit stage
+    for i: input_t do
+      if issue_head & head_grant = i then
+        head_busy[i] := true;
+      elsif commit.head & commit.source = i then
+        head_busy[i] := false;
+      endif;
+    endfor;
+    for o: output_t do
+      if issue_release & release_pick = o then
+        release_busy[o] := true;
+      elsif accept[o] then
+        release_busy[o] := false;
+      endif;
+    endfor;
+    if issue_head then
+      head_last := head_grant;
+    endif;
+
+    -- the table port registered last cycle acts at this edge
+    next_read_data := macro_out;
+    undefine macro_out;
+    if port.select then
+      if port.write then
+        sram[port.address] := port.word;
+      else
+        macro_out := sram[port.address];
+      endif;
+    endif;
+    undefine next_port;
+    next_port.select := write_entry | issue;
+    next_port.write := write_entry;
+    if write_entry then
+      next_port.address := index_of(decide_stage.slice);
+      next_port.word := next_entry;
+    elsif issue then
+      next_port.address := index_of(issue_stage.slice);
+    endif;
+    port := next_port;
+
+    -- access to decide, sampling the flags before this edge's update
+    undefine next_decide;
+    next_decide.full := access_stage.full;
+    if access_stage.full then
+      next_decide.release := access_stage.release;
+      next_decide.source := access_stage.source;
+      next_decide.slice := access_stage.slice;
+      next_decide.was_valid := valid[index_of(access_stage.slice)];
+      next_decide.was_used := used[index_of(access_stage.slice)];
+      read_data := next_read_data;
+    else
+      undefine read_data;
+    endif;
+
+    if commit.write_flags then
+      valid[index_of(commit.slice)] := commit.valid;
+      used[index_of(commit.slice)] := true;
+    endif;
+
+    -- retire and commit registers
+    if commit.write_flags then
+      retire.write_entry := commit.write_entry;
+      retire.write_flags := true;
+      retire.index := index_of(commit.slice);
+      retire.entry := commit.entry;
+      retire.valid := commit.valid;
+    else
+      undefine retire;
+      retire.write_entry := false;
+      retire.write_flags := false;
+    endif;
+
+    undefine next_commit;
+    next_commit.head := decide_head;
+    next_commit.release := decide_stage.full & decide_stage.release;
+    next_commit.assign := head_join | head_open | head_late;
+    next_commit.drop := head_late;
+    next_commit.new := head_open;
+    next_commit.write_entry := write_entry;
+    next_commit.write_flags := write_entry | release_clear;
+    if decide_stage.full then
+      next_commit.source := decide_stage.source;
+      for s: source_t do
+        next_commit.select[s] := decide_stage.source = s;
+      endfor;
+      next_commit.slice := decide_stage.slice;
+      next_commit.entry := next_entry;
+      next_commit.valid := write_entry & !full_mask(next_entry);
+    endif;
+    commit := next_commit;
+
+    decide_stage := next_decide;
+    access_stage := read_stage;
+    read_stage := issue_stage;
+
+    -- output choice, two registers behind slot_free
+    if exists p: output_t do any_free(choice_free[p]) endexists then
+      candidate.valid := true;
+      candidate.output := c;
+      candidate.slot := first_free(choice_free[c]);
+    else
+      undefine candidate;
+      candidate.valid := false;
+    endif;
+    choice_free := slot_free;
+    slot_free := free_next;
+
+    if head_open then
+      holdoff := OPEN_HOLDOFF;
+    elsif holdoff > 0 then
+      holdoff := holdoff - 1;
+    endif;
+
+    -- the fifo read side is cleared one edge after the link reset reaches the core
+    if link_reset then
+      if reset_count < RESET_CYCLES then
+        reset_count := reset_count + 1;
+      endif;
+      for i: input_t do
+        if input[i].head then
+          undefine input[i].slice;
+          input[i].head := false;
+        endif;
+      endfor;
+    else
+      reset_count := 0;
+    endif;
+    fifo_reset := link_reset;
+
+    for s: slice_t do
+      if !held(s) then
+        for i: input_t do
+          sent[i][s] := false;
+        endfor;
+      endif;
+    endfor;
+
+    -- fields that no decision reads are dropped, so that a read of one fails the run
     for y: index_t do
-      if !valid[y] & !(write_stage.write & write_stage.index = y) then
+      if !valid[y] then
         undefine sram[y].output;
         undefine sram[y].slot;
         undefine sram[y].mask;
@@ -415,6 +818,9 @@ ruleset c: choice_t; o: output_t; k: slot_t do
         undefine ideal[y].word.output;
         undefine ideal[y].word.slot;
         undefine ideal[y].word.mask;
+        if !ideal[y].used then
+          undefine ideal[y].word.tag;
+        endif;
       endif;
     endfor;
   end;
@@ -422,21 +828,27 @@ endruleset;
 
 invariant "valid entry owns its slot"
   forall x: index_t do
-    !ideal[x].valid
-    | (slot[ideal[x].word.output][ideal[x].word.slot].state != SLOT_FREE
-       & slot[ideal[x].word.output][ideal[x].word.slot].slice = ideal[x].word.tag * ENTRIES + x)
+    !valid[x]
+    | (slot[sram[x].output][sram[x].slot].state != SLOT_FREE
+       & slot[sram[x].output][sram[x].slot].slice = sram[x].tag * ENTRIES + x)
   endforall;
 
 invariant "one head of an input in flight"
   forall i: input_t do
-    input[i].state != IN_FLIGHT
-    | (select_stage.full & select_stage.kind = HEAD & select_stage.input = i)
-    | (issue_stage.full & issue_stage.kind = HEAD & issue_stage.input = i)
-    | (read_stage.full & read_stage.kind = HEAD & read_stage.input = i)
-    | (decide_stage.full & decide_stage.kind = HEAD & decide_stage.input = i)
+    heads_in_flight(i) = (head_busy[i] ? 1 : 0)
+  endforall;
+
+invariant "one release of an output in flight"
+  forall o: output_t do
+    releases_in_flight(o) = (release_busy[o] ? 1 : 0)
   endforall;
 
 liveness "pipeline empties"
-  !select_stage.full & !issue_stage.full & !read_stage.full & !decide_stage.full
-  & !write_stage.write
-  & forall o: output_t do forall k: slot_t do slot[o][k].state != SLOT_TIMED_OUT endforall endforall;
+  !read_stage.full & !access_stage.full & !decide_stage.full
+  & !commit.head & !commit.release & !commit.write_flags & !retire.write_flags
+  & !link_reset
+  & forall i: input_t do !input[i].head & !input[i].busy endforall
+  & forall o: output_t do
+      !release_valid[o]
+      & forall k: slot_t do slot[o][k].state = SLOT_FREE endforall
+    endforall;
