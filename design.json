@@ -100,7 +100,7 @@
       "+test=reset_link",
       "+test=reset_spi",
       "+test=sweep",
-      "+test=spi +verilator+rand+reset+2 +verilator+seed+26",
+      "+test=spi +verilator+rand+reset+2 +verilator+seed+10",
       "+test=bist",
       "+test=latency",
       "+test=mixed +verilator+rand+reset+2 +verilator+seed+5"
