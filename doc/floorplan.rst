@@ -299,9 +299,11 @@ Clock trees
 -----------
 
 The tree builder of the flow builds one tree for each clock from its pad,
-with sinks clustered in sevens and buffers at most 100 um apart on long
-branches. The kit's Liberty limits every net to a fanout of 8, clock nets
-included, and a cluster of seven keeps one place free on a leaf.
+with sinks clustered in sevens, buffers at most 150 um apart on long
+branches, and gated branches balanced by level against free ones
+(``-balance_levels``). The kit's Liberty limits every net to a fanout of 8,
+clock nets included, and a cluster of seven keeps one place free on a
+leaf.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +381,94 @@ Each macro leads its read registers by 0.59 to 0.78 ns at the slow corner,
 and each forwarded clock pad input is within 0.04 ns of its data registers
 at both corners. The clk_core skew includes the gated subtrees.
 
+Skew and insertion targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets follow from the timing budgets at the slow corner. A clk_core
+register costs 0.44 ns of clock-to-output and up to 0.35 ns of setup, and
+the sign-off takes 0.22 ns of uncertainty, so about 6.4 ns of the 7.407 ns
+period is left for logic and wire. The paths that bind cross the die
+(assigner to the input FIFOs, scheduler to the output units), so the
+global skew between registers comes off that directly, and is held to 10%
+of the period. At the fast corner the tree's delays are about 0.7 times
+the slow ones, so the same tree gives about 0.5 ns of skew against hold,
+which the hold repair covers with one or two delay cells on a short path.
+The insertion delay is held to 3.5 ns, because the delay chains on the
+test-mode inputs are sized for clocks that reach the flip-flops about 3 ns
+after the tester's edge. Registers on port paths are held by the sign-off
+to 300 ps of their mean at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Sinks
+     - Skew, slow (ns)
+     - Insertion, slow (ns)
+     - Reason
+   * - clk_core registers
+     - 0.75
+     - 3.5
+     - setup of cross-die paths, test-mode input delays
+   * - SRAM clock pins
+     - lead 0.7 +/- 0.15
+     - 
+     - write-pin hold (0.56 ns at least), read path
+   * - clk_link registers
+     - 0.75
+     - 3.5
+     - as clk_core, and each forwarded clock within 0.05 ns of its data
+   * - inI_clk and spi_sclk registers
+     - 0.3
+     - 
+     - every register of these local trees is on a port path
+
+Reading the route-06 layout (slow corner, sign-off parasitics) register by
+register, the clk_core registers behind a clock gate arrived 3.37 to
+4.44 ns after the pad edge and the free ones 3.04 to 3.73 ns, with 15 to
+19 buffers on the way, so the gated subtrees set the maximum and the
+skew (1.40 ns) was not intended. The latest were the bank_data registers
+of output 1 behind its data gate (19 buffers). The earliest sinks were the
+SRAM clock pins (2.57 to 3.03 ns), as intended. The tree builder therefore
+got ``-balance_levels`` and 150 um between trunk buffers in place of 100.
+The table compares the two trees after the tree stage, on placement
+estimates at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Sinks
+     - Route-06 tree (ns)
+     - Balanced tree, 150 um (ns)
+   * - clk_core registers
+     - 3.35 to 4.65, skew 1.30
+     - 3.05 to 4.35, skew 1.29
+   * - SRAM clock pins
+     - 2.77 to 3.28
+     - 2.64 to 2.97
+   * - clk_link registers
+     - 2.14 to 4.21, skew 2.08
+     - 3.25 to 4.39, skew 1.14
+   * - inI_clk registers
+     - skew 0.33 to 0.50
+     - skew 0.31 to 0.40
+   * - spi_sclk registers
+     - 1.52 to 2.33, skew 0.82
+     - 1.53 to 1.87, skew 0.33
+
+The insertion came down by 0.3 ns and the clk_link and spi_sclk skews by
+half, and the test-mode hold repair after the tree needed 621 hold buffers
+against 1,422 on the route-06 tree. The clk_core skew did not change:
+level balancing counts buffers, but the output FIFO entry gates
+(u_core.g_output[k].u_fifo.g_entry[j].u_clock_gate, 66 registers each)
+still arrive 0.6 to 0.8 ns after the mean (4.0 to 4.35 ns), and the SRAM
+read registers of output 1 bank 0 sit at 4.1 to 4.2 ns at the end of a
+long free branch. These two groups set the maximum, and the clk_core and
+clk_link targets are not met. Moving each late gate's clock input to an
+earlier tree net, as the SRAM branches are taken, is the fix that this
+points to, and it has not been built.
+
 In test mode every domain runs from clk_core through its clock
 multiplexer. The tree builder treats the multiplexer's clk_core input as a
 sink and hangs it on a clk_core leaf, so each domain's own tree came on top
@@ -397,14 +487,17 @@ Timing closure
 
 The repairs before routing work on estimates, and the detailed router
 lengthens the longest nets in the congested channel west of the banks by
-up to 1.75 times their global route. The last repair therefore runs on the
-routed database (``make eco``), in four sessions that each save a database.
+up to 1.75 times their global route. The edits that need no routed wire
+are therefore made before routing, and the last repair runs on the routed
+database (``make eco``) in rounds of one repair and one route.
 
-The first session (``flow/eco_timing.tcl``, ``5_eco_place.odb``) extracts
-the database with the kit's OpenRCX rules and the sign-off via resistance,
-scales wire capacitance by 1.12 at the slow corner and 0.88 at the fast
-one, and reads the functional constraints with ``func_scan.sdc``. It first
-makes the edits of ``flow/eco_edits.tcl``, which no repair makes:
+Test-mode edits and hold before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree, ``flow/cts_test.tcl`` reads the tree stage's database in a
+session of its own and writes it back as ``4_cts.odb``, which global
+routing reads. It first makes the edits of ``flow/eco_edits.tcl`` that no
+repair makes:
 
 - every egress output flip-flop becomes sg13g2_sdfrbpq_2 and every
   multiplexer in front of an egress data pad sg13g2_mux2_2, because the
@@ -412,70 +505,71 @@ makes the edits of ``flow/eco_edits.tcl``, which no repair makes:
   and their slowest bits had weak last stages on long nets;
 - chains of sg13g2_dlygate4sd3_1 go on the inputs that reach flip-flops
   directly in the test modes, where the test clocks arrive about 3 ns after
-  the tester's edge (Daphnite-EBR test modes and scan, Tester timing): six on rst_core_n and
-  on each egI_credit, four on rst_spi_n and three on rst_link_n, ahead of
-  all their loads, and seven on the branch of each scan input to its
-  chain's first SCD pin;
+  the tester's edge (Daphnite-EBR test modes and scan, Tester timing): six
+  on rst_core_n and on each egI_credit, four on rst_spi_n and three on
+  rst_link_n, ahead of all their loads, and seven on the branch of each
+  scan input to its chain's first SCD pin;
+- five sg13g2_buf_2 go ahead of the clock pins of the link-reset
+  synchronizer, whose two registers take the test clock near the root of
+  the clk_link tree, 1.4 ns ahead of the mean of the registers at ports;
+- the inverter in front of the miso register's clock pin moves from its
+  leaf of the spi_sclk tree to the spi clock multiplexer's output, about
+  0.57 ns of tree earlier, since spi_miso missed its 40 ns output budget by
+  0.049 ns on route-05;
 - every register clock pin with more than 0.15 ns of slew at the slow
   corner gets an sg13g2_buf_4 of its own, for registers that hang on a
   trunk net of the clock tree between leaf buffers (sign-off holds clock
-  pins to 150 ps at the typical corner);
-- five sg13g2_buf_2 go ahead of the clock pins of the link-reset
-  synchronizer, whose two registers take the test clock near the root of
-  the clk_link tree, 1.4 ns ahead of the mean of the registers at ports.
+  pins to 150 ps at the typical corner).
 
-It then repairs design rules, setup (0.05 ns margin) and hold (0.05 ns
-margin) at both corners, and design rules once more on placement
-estimates, because the first repair saw its own new nets without wire.
-Design rules are repaired with test_mode free of its case analysis, since
-the resizer skips nets that case analysis holds constant, and in the
-functional modes that is the whole test_mode and scan-enable network
-(route-02 left it on sg13g2_buf_1 drivers with slews up to 3.7 ns).
+It then reads the capture-mode constraints, where every domain runs from
+the clk_core pad and the functional crossings become paths of one clock,
+frees the scan enable and times SCD, so that the shift paths are timed
+too, and repairs hold at both corners with a 0.1 ns margin on placement
+estimates. Until route-06 these edits and this repair ran on the routed
+database and cost two full reroutes.
 
-The second session (``flow/eco_test.tcl``, ``5_eco.odb``) reads the
-capture-mode constraints, where every domain runs from the clk_core pad and
-the functional crossings become paths of one clock, frees the scan enable
-and times SCD, so that the shift paths are timed too, and repairs hold on
-placement estimates with a 0.1 ns margin. New and resized cells of both
-sessions are legalized into room made by taking out the decap around each;
-the decap goes back into the free rows, and every net is routed again in
-detail, followed by antenna repair and fill. The nets whose stored guides,
-from the flow's global route, still cover every pin keep them; the new
-nets and those with a pin outside their guides take guides from a global
-route of the whole design. A fresh global route of every net laid
-unchanged nets on longer guides and cost 1.8 ns of setup (route-03), and
-stale guides left a net shorted to the grid's Metal5 straps. An incremental
-detailed route of the read-back database does not work here: the router
-laid a fresh route over the old wires and could not read the extended path
-ends that it had written at the SRAM pins (DRT-1010). ``make eco-report``
-prints the extracted timing of the result in the functional, capture and
-shift modes.
+ECO rounds
+~~~~~~~~~~
 
-The new nets of the second session took guides from a global route of
-the whole design, and some ran at twice their length: on route-04 a
-crossbar output into the output 3 first-in first-out entries carried
-0.232 pF behind an sg13g2_a22oi_1 (2.97 ns of slew), and the hold buffer
-after it 0.171 pF, for -0.856 ns of functional setup. The third session
-(``flow/eco_close.tcl``, ``5_eco_close_place.odb``) therefore extracts the
-second session's route and repairs design rules and functional setup
-(0.1 ns margin) on it, then design rules once more on placement estimates.
-The resizer buffers by its own estimates, so on the extraction it left
-slew and capacitance misses (route-05: 25 slew misses up to 3.006 ns
-behind sg13g2_a22oi_1 drivers, and two capacitance misses; RSZ-0075,
-"makeBufferedNet failed"). Ahead of the repair the session therefore
-puts an sg13g2_buf_8 behind the driver of every pin over its slew or
-capacitance limit on the extraction, taking all the net's loads, and
-moves the inverter in front of the miso register's clock pin from its
-leaf of the spi_sclk tree to the spi clock multiplexer's output, 0.57 ns
-of tree earlier (spi_miso missed its 40 ns output budget by 0.049 ns on
-route-05).
-The fourth session runs ``flow/eco_test.tcl`` again on that database
-(``5_eco_close.odb``): test-mode hold, legalization and a new route, as
-above, but with the hold repair on the extraction of the second
-session's route (``ECO_HOLD_PARASITICS=extract``) rather than on
-placement estimates, on which the clock nets' delays differ from the
-routed tree's: route-04 kept a shift-mode hold miss of -0.105 ns at the
-slow corner after a repair with a 0.1 ns margin. The flow's final steps read its result as ``5_route.odb``.
+Each round (``flow/eco_rounds.sh``, at most ``ECO_ROUNDS`` = 2) has two
+sessions and a check. The first session (``flow/eco_timing.tcl``)
+extracts the database with the kit's OpenRCX rules and the sign-off via
+resistance, scales wire capacitance by 1.12 at the slow corner and 0.88 at
+the fast one, and reads the functional constraints with ``func_scan.sdc``.
+It buffers the clock pins whose slew is still over 0.15 ns, and puts an
+sg13g2_buf_8 behind the driver of every pin over its slew or capacitance
+limit on the extraction, taking all the net's loads, because the resizer
+buffers by its own estimates and left such misses on nets routed at about
+twice their bounding box (route-05: 25 slew misses up to 3.006 ns behind
+sg13g2_a22oi_1 drivers, RSZ-0075, "makeBufferedNet failed"). It then
+repairs design rules, setup (0.1 ns margin) and hold (0.05 ns margin) at
+both corners, and design rules once more on placement estimates, because
+the first repair saw its own new nets without wire. Design rules are
+repaired with test_mode free of its case analysis, since the resizer
+skips nets that case analysis holds constant, and in the functional modes
+that is the whole test_mode and scan-enable network. The session writes
+the names of the cells that it added, resized or moved.
+
+The second session (``flow/eco_test.tcl``) repairs test-mode hold as above,
+but on the extraction of the route. New and resized cells of both
+sessions are legalized into room made by taking out the decap around each.
+The decap goes back into the free rows, and every net is routed again in
+detail, followed by antenna repair and fill. A net keeps the guides of the
+flow's global route unless one of its cells changed or its guides miss a
+pin; the others take guides from a global route of the whole design. A
+fresh global route of every net laid unchanged nets on longer guides and
+cost 1.8 ns of setup (route-03). A route of only the changed nets, over
+the wires read back from the database, did not converge: on route-06, with
+two cells resized and their nets unrouted, the router's first pass found
+1,264 violations and its second 1,233, each pass sweeping the whole die
+(inc-00).
+
+The check runs ``flow/eco_report.tcl`` in the func, capture and shift
+modes on the extraction of the round's route. The rounds stop when setup
+has 0.1 ns and hold 0.05 ns in every mode with no slew or capacitance
+miss, and the stage fails if the last round still misses timing or a
+design rule. ``make eco-report`` prints the same report of the result. The
+flow's final steps read the result as ``5_route.odb``.
 
 Routing and finishing
 ---------------------

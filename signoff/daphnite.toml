@@ -142,4 +142,4 @@ reason = "scan chains are stitched after global placement; functional mode holds
 
 [[timing.macro_pin]]
 name = ["u_pad_*/pad"]
-reason = "the output pads drive the board's 10 pF load from their own output stage, whose tables reach 30 pF; their Liberty limits describe on-chip loads only"
+reason = "every output is an sg13g2_IOPadOut30mA, whose delay tables reach 30 pF (the 16 mA pad's reach 15 pF), and the board's 10 pF lies within them; the pad pin's Liberty limits (2.63 pF at the slow corner) stop below any board load"
