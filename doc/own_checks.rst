@@ -28,8 +28,10 @@ misses. They read the flow's results and are run from the top Makefile.
        70%, or die and core differ between the two
    * - ``ir-workload``
      - ``scripts/ir_workload.sh`` (``ir_workload.tcl`` in openroad) on the
-       same database, its SDC and 6_final.spef when present
-     - the static drop on VDD or on VSS is over 2% of 1.20 V
+       same database, its SDC, 6_final.spef when present, and a VCD of the
+       workload run on 6_final.v
+     - the static drop on VDD or on VSS is over 2% of 1.20 V, or the
+       activity cannot be taken from the VCD
    * - ``antenna-strict``
      - ``scripts/antenna_strict.sh`` on 6_final.gds
      - the strict deck reports any violation with a metal ratio over 220
@@ -92,14 +94,41 @@ IR drop of the full-rate workload
 
 Sign-off judges the drop at the BIST workload. This check repeats it for
 the full-rate workload at 1.25 times its power, with a limit of 2% on each
-rail. Power comes from OpenSTA at the typical corner (1.20 V). The clocks
-take their SDC periods, and every other net is given a toggle density of
-0.1 per clk_core cycle (``IR_ACTIVITY`` sets another value). This is an
-assumed activity, not one measured from a simulation of the workload, and
-the script prints it as an estimate. Note that it treats every gated clock
-as running in every cycle, while at full rate the gates of the output units
-open for about one cycle in twenty, so the figure is pessimistic where
-those trees are dense.
+rail. Power comes from OpenSTA at the typical corner (1.20 V), with the
+switching activity of the testbench's sustained workload run
+(``+test=workload``) on the final netlist.
+
+The script runs the testbench in Verilator on 6_final.v, as sign-off's gate
+simulation does, with the same plusargs as its first random start
+(``+period_ns=7.407``, random initial values from seed 1). Cells, pads and
+SRAMs use the kit's Verilog models, the SRAMs with ``FUNCTIONAL`` defined.
+Verilator ignores specify blocks, so the script works on a copy of the cell
+models in which each delayed input of a timing check is the pin itself, and
+every flip-flop and latch output changes 0.1 ns after its clock. Without
+that delay, a register behind a clock gate, clocked a delta cycle later,
+would take data that changed on the same edge. The pads of the copy are
+declared as inputs or outputs, because Verilator does not allow an inout
+port on a testbench input. The run must end with BENCH PASS.
+
+A VCD of every cell pin is written from 40 to 43 us of simulated time, which
+is 405 clk_core cycles. The run sends 24 slices of four 128-byte fragments,
+and each ingress link is busy from about 1 us to about 66 us. The outputs
+get no credit until eight slices wait on input 0, so the first egress
+fragments leave at about 28 us, and from then on every egress link sends
+back to back until about 85 us. The window lies inside the stretch in which
+all eight links are busy, and the check fails unless each of in0_frame to
+in3_frame and eg0_frame to eg3_frame is high for at least 90% of it.
+``IR_WINDOW_FROM_NS`` and ``IR_WINDOW_TO_NS`` move the window.
+
+``read_vcd`` annotates the pins from the VCD (scope
+``TOP/daphnite_tb/dut``). The check fails when the file is missing or
+empty, or when fewer than 95% of the pins are annotated. The pins left are
+those of the antenna diodes and bond pads, which the netlist does not hold,
+and they draw no power. The clocks are annotated like every other pin, so a
+gated clock counts only the cycles in which its gate was open.
+``IR_VCD`` names an existing VCD to use in place of a new simulation. The
+whole check takes about 20 minutes: 7 to build the testbench, 4 to run it
+and 6 for power and drop.
 
 The I/O cells stay off the core grid. Their core supply comes from the pad
 ring's own rail, which meets the supply pads by abutment, and nearly all of
@@ -118,6 +147,74 @@ the pad, which is the pad's link to the core ring. Extracted parasitics are
 used when 6_final.spef exists, and placement estimates otherwise. The
 script reads the worst drop from the solver's report and from the node
 voltage file and fails when they differ by more than 1%.
+
+Memory BIST of the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mbist-final`` runs the memory BIST on the final netlist with the
+cell, pad, wire and SRAM delays of the slow corner (1.08 V, 125 C), and
+reports the pass bit of each of the nine SRAMs as read over SPI. It is not
+part of ``own-checks``, because it needs the slow-corner extraction that
+sign-off writes (``MBIST_SPEF``, by default
+``build/signoff/daphnite/parasitics/slow_1p08V_125C.spef``). Its work
+folder is ``build/mbist_final``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Pass bit
+     - Macro
+     - Instance
+   * - 2o + b
+     - bank b of output o
+     - ``u_core.g_output[o].u_output.u_bank_b.u_macro`` (256x64)
+   * - 8
+     - slice table
+     - ``u_core.u_assigner.u_table.u_macro`` (256x32)
+
+Icarus Verilog is the only simulator here that reads SDF, and it cannot
+compile the testbench. ``scripts/mbist_final.v`` therefore repeats the
+testbench's BIST run: the same clocks and power-on reset, then a write of
+TIMEOUT, a write of 1 to BIST_CONTROL, and reads of BIST_STATUS until done
+is set. The first read must return 0x8000, and done must follow within
+100 us. The ingress links stay idle, whereas the testbench starts BIST
+while fragments arrive.
+
+``scripts/mbist_final.py`` writes the SDF in openroad
+(``scripts/mbist_final.tcl``) from 6_final.odb, the kit's slow Liberty of
+cells, pads and SRAMs, and the extraction. It reads the database rather
+than 6_final.v because the extraction also holds the antenna diodes, and
+the timer drops the parasitics of a net with a pin that it does not know.
+The netlist is simulated with the kit's Verilog models, the SRAMs without
+``FUNCTIONAL``, which puts their specify block in front of a behavioural
+array.
+
+The SDF is edited before the run, and the script prints what it left out:
+
+* Icarus splits an SDF path at every dot, escaped or not, so every
+  escaped name in the netlist and in the SDF is given a plain one.
+* Icarus rejects an IOPATH to one bit of a bus, and cannot match one to the
+  whole bus of the SRAM model's clock-to-output path. The SRAM delays are
+  therefore left out, and each SRAM keeps the model's own 1.0 ns from
+  either clock to A_DOUT, against about 5.2 ns at the slow corner. The
+  SRAMs are not timed from the SDF, and their part of the result is an
+  estimate. BIST compares the data two clk_core cycles after the read.
+* Timing check blocks are left out, because Icarus evaluates none. A setup
+  or hold violation shows only if it changes a value that BIST reads back.
+* Wires under 5 ps are left out, because the kit's models round delays to
+  10 ps and Icarus is slow to place each wire. So are the second and later
+  wires from one driver to the same bit of a bus pin (the two banks of an
+  output share their data nets), which Icarus cannot insert, the zero-delay
+  wires between ports and pads, and the entries of antenna diodes and bond
+  pads, which 6_final.v does not hold.
+
+Tie cells and supply pads have no timing arc and no entry. Any other cell
+without an entry, and any entry that vvp reports as not read, fails the
+check. Reading the SDF takes about 10 minutes and the run about 2. The
+check also fails when a tool, file or result line is missing, when a pass
+bit is 0, and when BIST does not end. ``MBIST_NETLIST`` and
+``MBIST_SRAM_MODELS`` replace the netlist and the SRAM model files.
 
 Strict antenna deck
 ~~~~~~~~~~~~~~~~~~~
@@ -148,3 +245,9 @@ databases.
      - writes one gate tied through a contact to a Metal1 plate with no
        diode. ``-rd metal_um=200`` gives a ratio of about 10\ :sup:`5`,
        and ``-rd metal_um=1.5`` a ratio of about 6
+   * - ``ir_vcd_unmatched.sh``
+     - writes a VCD none of whose names is a pin of the design, for
+       ``IR_VCD``
+   * - ``mbist_pass_stuck.py``
+     - copies a netlist with the D input of one BIST pass flip-flop tied to
+       0 (``--bit``, 3 by default), for ``MBIST_NETLIST``

@@ -5,6 +5,7 @@ CHECKS_WORK = $(PROJECT_DIR)/build/checks
 CHECKS_ODB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
 CHECKS_SDC = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.sdc) $(FLOW_RESULTS)/3_place.sdc)
 CHECKS_SPEF = $(wildcard $(FLOW_RESULTS)/6_final.spef)
+CHECKS_NETLIST = $(FLOW_RESULTS)/6_final.v
 CHECKS_GDS = $(FLOW_RESULTS)/6_final.gds
 
 # every check runs, and the target fails if any did
@@ -22,8 +23,9 @@ utilization:
 	openroad -python -exit -no_splash $(PROJECT_DIR)/scripts/utilization.py $(CHECKS_ODB) \
 	  $(FLOW_RESULTS)/2_floorplan.odb
 
+# activity from a window of the bench's workload run on the final netlist
 ir-workload:
-	$(PROJECT_DIR)/scripts/ir_workload.sh $(CHECKS_ODB) $(CHECKS_SDC) $(CHECKS_WORK)/ir $(CHECKS_SPEF)
+	$(PROJECT_DIR)/scripts/ir_workload.sh $(CHECKS_ODB) $(CHECKS_SDC) $(CHECKS_NETLIST) $(CHECKS_WORK)/ir $(CHECKS_SPEF)
 
 # the strict deck can take over half an hour on the whole die
 antenna-strict:

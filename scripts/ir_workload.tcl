@@ -1,8 +1,7 @@
-# runs in openroad with IR_ODB, IR_SDC, IR_WORK and optional IR_SPEF, IR_ACTIVITY set;
+# runs in openroad with IR_ODB, IR_SDC, IR_WORK, IR_VCD and optional IR_SPEF set;
 # any error ends the run through ir_workload.sh with a FAIL line
 set scale 1.25
 set supply_v 1.20
-set activity [expr { [info exists env(IR_ACTIVITY)] && $env(IR_ACTIVITY) ne "" ? $env(IR_ACTIVITY) : 0.1 }]
 
 # typical corner, as sign-off's power
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -23,15 +22,31 @@ if { [info exists env(IR_SPEF)] && $env(IR_SPEF) ne "" } {
   set parasitics "placement estimate"
 }
 
-# activity, as a density on the clk_core period
-# set_power_activity -activity divides by the shortest clock period, which is 0
-# for the generated egress clocks until the timer has run, so every internal
-# power came out NaN
-if { ![string is double -strict $activity] || $activity <= 0 } {
-  error "activity $activity is not a positive number"
+# activity of the workload window
+# pins that the vcd does not name take the timer's propagated activity, so
+# nearly all of them must be annotated
+set min_annotated 0.95
+sta::redirect_string_begin
+read_vcd -scope TOP/daphnite_tb/dut $env(IR_VCD)
+report_activity_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if { ![regexp {Annotated (\d+) pin activities} $annotation -> annotated]
+     || ![regexp -line {^unannotated +(\d+)} $annotation -> unannotated] } {
+  error "no annotation report for $env(IR_VCD)"
 }
-set core_period [get_property [get_clocks clk_core] period]
-set_power_activity -global -density [expr { $activity / $core_period }] -duty 0.5
+if { $annotated == 0 || $annotated < $min_annotated * ($annotated + $unannotated) } {
+  error "$annotated pins annotated from $env(IR_VCD), $unannotated not"
+}
+
+# the window must see every link busy
+foreach port {in0_frame in1_frame in2_frame in3_frame eg0_frame eg1_frame eg2_frame eg3_frame} {
+  lassign [get_property [get_ports $port] activity] density duty origin
+  puts [format "ir-workload: %s duty %.3f (%s)" $port $duty $origin]
+  if { $origin ne "vcd" || $duty < 0.9 } {
+    error "$port is not busy through the window (duty $duty, $origin)"
+  }
+}
 report_power
 foreach clock [all_clocks] {
   if { !([get_property $clock period] > 0) } {
@@ -76,9 +91,9 @@ foreach inst [get_cells *] {
     lappend instances $db_inst $power [expr { $scale * $power }]
   }
 }
-puts [format "ir-workload: %.2f mW at %.2f times (%.2f mW core, %.2f mW of I/O cells left off the grid), activity %s per clk_core cycle (an estimate, not a simulation), %s parasitics" \
+puts [format "ir-workload: %.2f mW at %.2f times (%.2f mW core, %.2f mW of I/O cells left off the grid), workload activity of %s, %s parasitics" \
   [expr { 1e3 * $scale * $core_power }] $scale [expr { 1e3 * $core_power }] [expr { 1e3 * $pad_power }] \
-  $activity $parasitics]
+  [file tail $env(IR_VCD)] $parasitics]
 
 # feed points on each supply pad's link, the only sources
 proc pad_sources { block net_name pad_master } {
