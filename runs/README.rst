@@ -214,6 +214,33 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - clean, density included
      - 1.261 (sign-off figure)
+   * - cts-02
+     - eb824c9
+     - clock tree and global route, trial
+     - -0.087 at global route (SCD pins in the flow SDC)
+     - --
+     - 0.071 test-mode hold after the tree session
+     - 0
+     - not routed
+     - --
+   * - inc-00
+     - 1104429, route-06 database
+     - route of two changed nets, experiment
+     - --
+     - --
+     - --
+     - --
+     - 1,233 after the second pass, stopped
+     - --
+   * - cts-03
+     - 49cdc5f, trial script
+     - clock tree, clock gates moved, trial
+     - -0.08 after the tree's repair
+     - --
+     - 0.012 test-mode hold after the tree session
+     - --
+     - not routed
+     - --
 
 The records:
 
@@ -267,6 +294,16 @@ The records:
 - ``signoff-04.rst``: the full, recorded sign-off of the route-06 GDS;
   27 checks pass, one setup endpoint (-0.048 ns) and one capacitance miss
   open.
+- ``cts-02.rst``: the level-balanced tree and the test-mode session after
+  it; the SRAM lead, spi_sclk and clk_link trees improve, clk_core skew
+  stays at 1.29 ns, set by the output FIFO entries' gated branches.
+- ``inc-00.rst``: a route of only the changed nets over the read-back
+  wires, which swept the whole die and left over a thousand violations;
+  the ECO keeps a full detailed route.
+- ``cts-03.rst``: clock gates moved up their tree to earlier nets
+  (``cts-03-gates.tcl``); clk_core skew 1.29 to 1.14 ns but every register
+  0.24 ns later, and the ungated leaves by the output banks set the
+  maximum; not taken into the flow.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
   signoff-04, committed unchanged; a later run's record check compares
   with them.
