@@ -465,9 +465,20 @@ level balancing counts buffers, but the output FIFO entry gates
 still arrive 0.6 to 0.8 ns after the mean (4.0 to 4.35 ns), and the SRAM
 read registers of output 1 bank 0 sit at 4.1 to 4.2 ns at the end of a
 long free branch. These two groups set the maximum, and the clk_core and
-clk_link targets are not met. Moving each late gate's clock input to an
-earlier tree net, as the SRAM branches are taken, is the fix that this
-points to, and it has not been built.
+clk_link targets are not met.
+
+Moving each late gate's clock input to an earlier tree net, as the SRAM
+branches are taken, was tried on the tree alone (run cts-03): 72 gates
+moved to trunk nets with fanout to spare, and the clk_core skew fell from
+1.29 to 1.14 ns, but every register arrived 0.24 ns later, since the
+gates' long wires loaded the trunk, and the maximum then sat on ungated
+leaves by the output banks (4.28 to 4.36 ns) and on the link-reset
+synchronizer. The free leaves alone spread from 3.1 to 4.3 ns, so the
+gated branches are only part of the skew. The change was not taken. A
+gate tap needs a buffer of its own beside the gates, so that the trunk
+takes one load, and the free leaves by the banks need balancing first;
+neither is built, and the clk_core and clk_link skew and insertion
+targets stay open.
 
 In test mode every domain runs from clk_core through its clock
 multiplexer. The tree builder treats the multiplexer's clk_core input as a
