@@ -573,7 +573,14 @@ cost 1.8 ns of setup (route-03). A route of only the changed nets, over
 the wires read back from the database, did not converge: on route-06, with
 two cells resized and their nets unrouted, the router's first pass found
 1,264 violations and its second 1,233, each pass sweeping the whole die
-(inc-00).
+(inc-00). The router's own report on the unchanged routed database of
+sign-00 (inc-01) gives the cause: 1,118 of its 1,120 violations are
+Metal1 and Metal2 spacing at the pins of clock nets, judged by the wider
+spacing of the non-default rule that the tree builder gives them. With
+that rule taken off the clock nets, the unchanged database was clean and a
+route of 40 destroyed nets ended clean in three passes, about ten minutes
+at eight threads against 28 for the full route. That change is not yet in
+the flow, which still routes every net in each round.
 
 The check runs ``flow/eco_report.tcl`` in the func, capture and shift
 modes on the extraction of the round's route. The rounds stop when setup

@@ -232,6 +232,15 @@ standard-cell area without fill, decap, pads and macros.
      - --
      - 1,233 after the second pass, stopped
      - --
+   * - inc-01
+     - 49cdc5f, sign-00 routed database
+     - route over the read-back wires, probes
+     - --
+     - --
+     - --
+     - --
+     - 1,120 with nothing changed; 0 with the clock nets' rule off
+     - --
    * - cts-03
      - 49cdc5f, trial script
      - clock tree, clock gates moved, trial
@@ -300,6 +309,10 @@ The records:
 - ``inc-00.rst``: a route of only the changed nets over the read-back
   wires, which swept the whole die and left over a thousand violations;
   the ECO keeps a full detailed route.
+- ``inc-01.rst``: the router's own report on the read-back routed
+  database: 1,118 of 1,120 violations are spacing at clock-net pins under
+  the tree's non-default rule; with the rule off, a route of 40 changed
+  nets ends clean in three passes.
 - ``cts-03.rst``: clock gates moved up their tree to earlier nets
   (``cts-03-gates.tcl``); clk_core skew 1.29 to 1.14 ns but every register
   0.24 ns later, and the ungated leaves by the output banks set the
