@@ -162,7 +162,7 @@ reduced by synthesis to a single gate with the tied scan-out folded in.
 The stitch replaces that gate with a sg13g2_mux2_1 (test_mode ? last
 flip-flop : functional data), so the functional pad path keeps one cell.
 
-The table gives the chains of the current placed netlist. Length is the
+The table gives the chains of the placed netlist of sign-00. Length is the
 number of shift cycles from the input pad to the output pad, which is the
 count of rising-edge flip-flops on the chain.
 
@@ -179,101 +179,102 @@ count of rising-edge flip-flops on the chain.
    * - 0
      - in0_data[0]
      - eg0_data[0]
-     - 631
-     - 631
-     - 2
+     - 633
+     - 633
+     - 1
    * - 1
      - in0_data[1]
      - eg0_data[1]
-     - 631
-     - 631
-     - 1
+     - 632
+     - 632
+     - 2
    * - 2
      - in0_data[2]
      - eg0_data[2]
-     - 631
-     - 631
-     - 3
+     - 632
+     - 632
+     - 4
    * - 3
      - in0_data[3]
      - eg0_data[3]
-     - 631
-     - 631
-     - 2
+     - 632
+     - 632
+     - 3
    * - 4
      - in1_data[0]
      - eg1_data[0]
-     - 632
-     - 632
+     - 633
+     - 633
      - 1
    * - 5
      - in1_data[1]
      - eg1_data[1]
+     - 632
      - 631
-     - 630
-     - 3
+     - 2
    * - 6
      - in1_data[2]
      - eg1_data[2]
-     - 631
-     - 631
+     - 632
+     - 632
      - 1
    * - 7
      - in1_data[3]
      - eg1_data[3]
-     - 631
-     - 631
+     - 632
+     - 632
      - 1
    * - 8
      - in2_data[0]
      - eg2_data[0]
-     - 631
-     - 631
-     - 0
+     - 633
+     - 633
+     - 2
    * - 9
      - in2_data[1]
      - eg2_data[1]
      - 631
      - 631
-     - 1
+     - 2
    * - 10
      - in2_data[2]
      - eg2_data[2]
-     - 631
-     - 631
-     - 2
+     - 633
+     - 633
+     - 1
    * - 11
      - in2_data[3]
      - eg2_data[3]
-     - 631
-     - 631
-     - 1
+     - 632
+     - 632
+     - 2
    * - 12
      - in3_data[0]
      - eg3_data[0]
-     - 631
-     - 631
-     - 1
+     - 633
+     - 633
+     - 0
    * - 13
      - in3_data[1]
      - eg3_data[1]
-     - 631
-     - 631
+     - 633
+     - 633
      - 0
    * - 14
      - in3_data[2]
      - eg3_data[2]
-     - 631
-     - 631
+     - 632
+     - 632
      - 1
    * - 15
      - in3_data[3]
      - eg3_data[3]
-     - 631
-     - 631
-     - 1
+     - 632
+     - 632
+     - 0
 
-The 10,097 flip-flops give chains of 631 or 632, so a full load takes 632
+The 10,117 flip-flops on the chains of the signing run sign-00 (49cdc5f)
+give chains of 631 to 633 shift cycles, so a full load takes 633
 cycles, 25.3 us at 40 ns. The figures follow the netlist and are printed by
 the stitch in the global placement log (lines starting ``scan:``), so they
 must be taken again whenever the RTL changes.
