@@ -542,7 +542,7 @@ database and cost two full reroutes.
 ECO rounds
 ~~~~~~~~~~
 
-Each round (``flow/eco_rounds.sh``, at most ``ECO_ROUNDS`` = 2) has two
+Each round (``flow/eco_rounds.sh``, at most ``ECO_ROUNDS`` = 3) has two
 sessions and a check. The first session (``flow/eco_timing.tcl``)
 extracts the database with the kit's OpenRCX rules and the sign-off via
 resistance, scales wire capacitance by 1.12 at the slow corner and 0.88 at
@@ -552,7 +552,11 @@ sg13g2_buf_8 behind the driver of every pin over its slew or capacitance
 limit on the extraction, taking all the net's loads, because the resizer
 buffers by its own estimates and left such misses on nets routed at about
 twice their bounding box (route-05: 25 slew misses up to 3.006 ns behind
-sg13g2_a22oi_1 drivers, RSZ-0075, "makeBufferedNet failed"). It then
+sg13g2_a22oi_1 drivers, RSZ-0075, "makeBufferedNet failed"). An SRAM
+output over the macro's 60 fF limit gets the buffer at its pin on the
+macro edge, whence the legalizer takes it to the nearest row; the signing
+run sign-00 ended two rounds with three A_DOUT pins at 70 to 90 fF, which
+the resizer, on estimates, saw met. It then
 repairs design rules, setup (0.1 ns margin) and hold (0.05 ns margin) at
 both corners, and design rules once more on placement estimates, because
 the first repair saw its own new nets without wire. Design rules are
@@ -579,8 +583,10 @@ Metal1 and Metal2 spacing at the pins of clock nets, judged by the wider
 spacing of the non-default rule that the tree builder gives them. With
 that rule taken off the clock nets, the unchanged database was clean and a
 route of 40 destroyed nets ended clean in three passes, about ten minutes
-at eight threads against 28 for the full route. That change is not yet in
-the flow, which still routes every net in each round.
+at eight threads against 28 for the full route. Built into the ECO, the
+same change stopped the router in its first pass with DRT-1010
+("Unsupported non-orthogonal wire") on 40 untouched nets, for a cause not
+found (inc-01), so the flow still routes every net in each round.
 
 The check runs ``flow/eco_report.tcl`` in the func, capture and shift
 modes on the extraction of the round's route. The rounds stop when setup

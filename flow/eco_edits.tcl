@@ -219,7 +219,7 @@ proc limit_buffers { } {
       continue
     }
     set ref [get_property [$drivers instance] ref_name]
-    if { [string match sg13g2_IOPad* $ref] || [string match RM_IHPSG13_* $ref] } {
+    if { [string match sg13g2_IOPad* $ref] } {
       continue
     }
     dict set nets [get_full_name $net] $drivers
@@ -227,7 +227,16 @@ proc limit_buffers { } {
   set buffered 0
   foreach name [dict keys $nets] {
     set driver [dict get $nets $name]
-    lassign [pin_center_um $driver] x y
+    # an SRAM output gets its buffer at the pin, on the macro's edge, whence
+    # the legalizer takes it to the nearest row; a cell's at the cell (sign-00
+    # ended with three A_DOUT pins over their 60 fF limit after two rounds)
+    if { [string match RM_IHPSG13_* [get_property [$driver instance] ref_name]] } {
+      set box [[sta::sta_to_db_pin $driver] getBBox]
+      set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+      set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    } else {
+      lassign [pin_center_um $driver] x y
+    }
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [string map {[ \\[ ] \\]} $name]] \
       -location [list $x $y] -buffer_name eco_limit -net_name eco_limit_net
     puts "eco: limit buffer after [get_full_name $driver] ([get_property [$driver instance] ref_name])"

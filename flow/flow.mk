@@ -94,8 +94,9 @@ $(FLOW_RESULTS)/5_route_base.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 # (eco_rounds.sh): functional setup, hold and design rules, then test-mode
 # hold and a route of the changed nets only; each round ends with the timing
 # of every mode on the extraction of its own route, and the rounds stop once
-# it is met. The flow's final steps then read the result as 5_route.odb
-ECO_ROUNDS = 2
+# it is met, at most three (sign-00 met timing after two, with eight slew and
+# capacitance misses left). The flow's final steps then read the result as 5_route.odb
+ECO_ROUNDS = 3
 ECO_ENV = ECO_THREADS=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) ECO_WORK=$(FLOW_WORK)/eco \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 ECO_FUNC_SDC = $(FLOW_RESULTS)/5_route.sdc

@@ -250,6 +250,15 @@ standard-cell area without fill, decap, pads and macros.
      - --
      - not routed
      - --
+   * - sign-00
+     - 49cdc5f, clean clone, ``make signoff``
+     - to the ECO, stopped by its rule check
+     - +0.258 after two ECO rounds (own extraction)
+     - 0
+     - +0.086 (shift +0.094)
+     - 0
+     - 0 router violations; 8 slew and capacitance misses
+     - --
 
 The records:
 
@@ -312,11 +321,15 @@ The records:
 - ``inc-01.rst``: the router's own report on the read-back routed
   database: 1,118 of 1,120 violations are spacing at clock-net pins under
   the tree's non-default rule; with the rule off, a route of 40 changed
-  nets ends clean in three passes.
+  nets ends clean in three passes, but built into the ECO the same route
+  stopped with DRT-1010 on untouched nets, and the ECO kept the full route.
 - ``cts-03.rst``: clock gates moved up their tree to earlier nets
   (``cts-03-gates.tcl``); clk_core skew 1.29 to 1.14 ns but every register
   0.24 ns later, and the ungated leaves by the output banks set the
   maximum; not taken into the flow.
+- ``sign-00.rst``: ``make signoff`` from a clean checkout of 49cdc5f, with
+  each stage's wall time; it stopped after two ECO rounds, timing met with
+  margin, on three SRAM output capacitance misses and one slew miss.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
   signoff-04, committed unchanged; a later run's record check compares
   with them.

@@ -50,7 +50,13 @@ threads here, about 5 at eight), so a route of the changed nets costs about
 ten minutes at eight threads against 28 for the full route that each ECO
 round of sign-00 ran, plus about ten for each antenna round in either case.
 
-The flow of sign-00 keeps the full route, since the signing run had started
-before this was known; the route of the changed nets (the clock nets' rule
-taken off before ``detailed_route``, only the changed nets' wires
-destroyed) is the change that this record supports, and it is not built.
+The change was then tried in the ECO itself (``flow/eco_test.tcl`` with
+the rule taken off every net and only the 212 nets of 225 changed cells
+unrouted), on round 2's database of sign-00 after one more timing session.
+The router stopped in its first pass with 67 DRT-1010 errors, "Unsupported
+non-orthogonal wire", on 40 nets that the round had not touched (egress
+pad nets, an egress clock leaf and signal nets near the east banks),
+with end points off the track grid. A scan of every wire of the databases
+before and after that session's global route, with odb's wire decoder,
+found no such segment, so the cause was not found. The ECO went back to
+the full route of every net; the route of the changed nets is not built.
