@@ -86,3 +86,10 @@ SRAM clock leads over their read registers: 0.50 to 0.86 ns. Forwarded
 clocks: each egress pad's input within 0.035 ns of its five data
 registers. The register skews include the gated branches behind their
 clock gates and, on clk_link, the link-reset synchronizer's delay buffers.
+
+The IR check with the workload's own activity (``scripts/ir_workload.sh``
+of 49cdc5f, Verilator run of ``+test=workload`` on ``6_final.v``, the
+window 40 to 43 us read with read_vcd) gave, on this layout, VDD 0.75% and
+VSS 0.65% at 68.0 mW (1.25 times the full-rate power), against 1.81% and
+1.34% with the flat activity of 0.1 above. The log of that run was not
+kept; the figures are those the commit message of 49cdc5f gives.
