@@ -52,9 +52,16 @@ route: $(FLOW_RESULTS)/5_route_base.odb
 eco: $(FLOW_RESULTS)/5_eco.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
+# A stage's stamp holds its inputs' content and the command-line variables,
+# sorted, since a sub-make sees them in another order than its parent, and
+# without SIGNOFF_ARGS, which no stage reads. Unsorted, the project checks
+# that 'make signoff' runs in sub-makes saw every stamp change and began the
+# flow again from synthesis under the finished layout.
+FLOW_COMMAND_VARIABLES = $(sort $(filter-out SIGNOFF_ARGS=%,$(-*-command-variables-*-)))
+
 $(FLOW_STAMPS)/%.sum: flow-force
 	@mkdir -p $(@D)
-	@{ sha256sum $(STAGE_INPUTS_$*); echo '$(-*-command-variables-*-)'; } > $@.new
+	@{ sha256sum $(STAGE_INPUTS_$*); echo '$(FLOW_COMMAND_VARIABLES)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_SDC): flow-force
