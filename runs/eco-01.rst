@@ -31,3 +31,39 @@ Every slew and capacitance miss of sign-00 was cleared and none came
 back from the full route, and the margins of the Design specification
 (setup 0.1 ns, hold 0.05 ns before fill and antenna repair) hold in
 every mode on the round's own extraction.
+
+The project's own checks on this layout, called one by one from sign-00's
+build folder (not through ``make``, whose stamps there had been disturbed
+by the sub-make fault that c5c7c20 mends):
+
+- scan shift: PASS, 16 chains, 10,117 flip-flops, 833 shift cycles at
+  40 ns;
+- four-state reset: PASS, egI_clk, egI_frame, egI_data and spi_miso known
+  from 50 ns to 3 us;
+- utilization: PASS, floorplan 51.93%, ``6_final.odb`` 61.44% (cells
+  1,245,101 um2, macros 794,933 um2), die 2,580 um square, core 1,822.6 x
+  1,822.0 um;
+- spare-cell distance: PASS, 170.1 um farthest from a group, 134 groups,
+  four channels of at least ten groups, channel spacing up to 161.2 um.
+
+Clock report (``flow/clock_report.tcl`` on ``6_final.odb``, slow corner,
+extracted, wire capacitance x 1.12)::
+
+   clock      sinks        count  min (ns)      mean       max      skew
+   clk_core   registers     6277     2.772     3.298     4.173     1.401
+   clk_core   srams            9     2.363     2.518     2.709     0.346
+   clk_link   registers      746     2.912     3.310     4.149     1.237
+   in0_clk    registers      759     1.776     1.971     2.071     0.295
+   in1_clk    registers      756     1.430     1.732     1.836     0.406
+   in2_clk    registers      756     1.587     1.788     1.893     0.306
+   in3_clk    registers      759     1.594     1.873     2.013     0.419
+   spi_sclk   registers       87     1.402     1.592     1.749     0.347
+
+SRAM leads 0.556 to 0.806 ns (the target is 0.7 +/- 0.15 ns: output 0
+bank 1 and the slice table fall 0.01 to 0.03 ns short, output 0 bank 0 lies
+0.006 ns over). Forwarded clocks: eg0 to eg2 within 0.025 ns of their data
+registers, eg3_clk's pad input 0.16 ns ahead of its registers. Against the
+Floorplan document's targets, clk_core (1.40 ns) and clk_link (1.24 ns)
+miss the 0.75 ns skew, the insertion maxima (4.17 and 4.15 ns) miss 3.5
+ns, and in1_clk, in3_clk and spi_sclk exceed the 0.3 ns of the local
+trees.
