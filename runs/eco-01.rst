@@ -59,9 +59,7 @@ extracted, wire capacitance x 1.12)::
    in3_clk    registers      759     1.594     1.873     2.013     0.419
    spi_sclk   registers       87     1.402     1.592     1.749     0.347
 
-SRAM leads 0.556 to 0.806 ns (the target is 0.7 +/- 0.15 ns: output 0
-bank 1 and the slice table fall 0.01 to 0.03 ns short, output 0 bank 0 lies
-0.006 ns over). Forwarded clocks: eg0 to eg2 within 0.025 ns of their data
+SRAM leads 0.556 to 0.806 ns, within the target of 0.7 +/- 0.15 ns. Forwarded clocks: eg0 to eg2 within 0.025 ns of their data
 registers, eg3_clk's pad input 0.16 ns ahead of its registers. Against the
 Floorplan document's targets, clk_core (1.40 ns) and clk_link (1.24 ns)
 miss the 0.75 ns skew, the insertion maxima (4.17 and 4.15 ns) miss 3.5
