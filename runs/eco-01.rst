@@ -46,6 +46,11 @@ by the sub-make fault that c5c7c20 mends):
 - spare-cell distance: PASS, 170.1 um farthest from a group, 134 groups,
   four channels of at least ten groups, channel spacing up to 161.2 um.
 
+- IR drop of the full-rate workload at 1.25 times, with the activity of
+  the bench's workload run on ``6_final.v``: PASS, VDD 13.03 mV (1.09%),
+  VSS 7.40 mV (0.62%) against 2% each, at 68.06 mW (54.44 mW core; the I/O
+  cells' 125.11 mW is left off the core grid).
+
 Clock report (``flow/clock_report.tcl`` on ``6_final.odb``, slow corner,
 extracted, wire capacitance x 1.12)::
 
