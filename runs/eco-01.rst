@@ -51,6 +51,8 @@ by the sub-make fault that c5c7c20 mends):
   VSS 7.40 mV (0.62%) against 2% each, at 68.06 mW (54.44 mW core; the I/O
   cells' 125.11 mW is left off the core grid).
 
+- stricter antenna deck: PASS, no violation with a metal ratio over 220.
+
 Clock report (``flow/clock_report.tcl`` on ``6_final.odb``, slow corner,
 extracted, wire capacitance x 1.12)::
 
