@@ -259,6 +259,24 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - 0 router violations; 8 slew and capacitance misses
      - --
+   * - eco-01
+     - sign-00's database, ECO of 4e54e4b
+     - third ECO round, final, GDS
+     - +0.253 (own extraction); see signoff-05
+     - 0
+     - +0.086
+     - 0
+     - 0 router violations, no rule miss
+     - 1.245 (own utilization check)
+   * - signoff-05
+     - eco-01
+     - sign-off of the GDS, not a signing run
+     - -0.252 (eg3 output); clk_core met
+     - see record
+     - +0.086 (met in every mode)
+     - 0
+     - clean, density included
+     - 1.245 (sign-off figure)
 
 The records:
 
@@ -330,6 +348,11 @@ The records:
 - ``sign-00.rst``: ``make signoff`` from a clean checkout of 49cdc5f, with
   each stage's wall time; it stopped after two ECO rounds, timing met with
   margin, on three SRAM output capacitance misses and one slew miss.
+- ``eco-01.rst``: a third ECO round with the SRAM-output limit buffers on
+  sign-00's database; rules 0, setup +0.253 ns, hold +0.086 ns; own checks
+  and the clock report on its layout.
+- ``signoff-05.rst``: the sign-off of the eco-01 GDS; 24 checks pass,
+  clk_link port skew, eg3 output setup and one clock-buffer fanout open.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
   signoff-04, committed unchanged; a later run's record check compares
   with them.
