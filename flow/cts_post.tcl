@@ -47,6 +47,9 @@ proc ::tree_nets { net } {
   return $chain
 }
 
+source [file join [file dirname [file normalize [info script]]] clock_edits.tcl]
+::split_tree_fanout $block 8
+
 # sram clock pins on an early branch: each macro gets its own buffer, fed from the tree
 # net whose arrival is closest to the mean arrival at its read registers less the lead
 set buffer_master sg13g2_buf_4
@@ -120,7 +123,10 @@ dict for {name pins} $macros {
 
 # each forwarded clock leaves from the leaf that clocks its data registers: the data and
 # strobe registers and the clock pad get a leaf buffer of their own, fed from the net that
-# clocked data_q[0], so a full leaf never has to take the pad
+# clocked data_q[0], so a full leaf never has to take the pad. The leaf buffer is an
+# sg13g2_buf_16: with an sg13g2_buf_8, egress 3's registers, 585 um from their pad, saw
+# 0.14 ns of slew at the slow corner on placement estimates, and the clock-pin buffers
+# of the test session, which then went on them, put the data behind its clock
 foreach output $::forwarded_clock_pads {
   set prefix "u_core.g_output\\\[$output\\\].u_egress."
   set registers {}
@@ -131,7 +137,7 @@ foreach output $::forwarded_clock_pads {
     }
   }
   set feed [[::clock_pin [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] 0]] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_egress_$output]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_egress_$output]
   set leaf [odb::dbNet_create $block clknet_egress_$output]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $feed
@@ -150,6 +156,7 @@ foreach output $::forwarded_clock_pads {
   puts "cts: eg${output}_clk and [llength $registers] data registers on clknet_egress_$output, from [$feed getName]"
 }
 estimate_parasitics -placement
+::balance_egress_leaves $block $::forwarded_clock_pads 8
 
 # In test mode every domain runs from clk_core through its clock multiplexer,
 # and the tree builder hangs the multiplexer's clk_core input on a leaf, so each

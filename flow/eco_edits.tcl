@@ -154,6 +154,12 @@ proc clock_pin_buffers { } {
     if { [string match RM_IHPSG13_* [get_property [$pin instance] ref_name]] } {
       continue
     }
+    # a forwarded clock's data registers stay on the leaf that drives its pad:
+    # a buffer at their pins alone put egress 3's data 0.2 ns behind its
+    # clock at the pins (signoff-05, eg3 output setup -0.252 ns)
+    if { [string match clknet_egress_* [get_full_name [get_nets -of_objects $pin]]] } {
+      continue
+    }
     lassign [pin_center_um $pin] x y
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
       -load_pins $pin -location [list $x $y] -buffer_name eco_clkpin -net_name eco_clkpin_net

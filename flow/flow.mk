@@ -29,7 +29,7 @@ STAGE_INPUTS_place = $(FLOW_DIR)/config.mk $(FLOW_DIR)/set_rc.tcl $(FLOW_DIR)/gl
   $(FLOW_DIR)/resize_pre.tcl $(FLOW_DIR)/place_repair.tcl \
   $(wildcard $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl)
 STAGE_INPUTS_cts = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_pre.tcl \
-  $(FLOW_DIR)/cts_post.tcl $(addprefix $(FLOW_DIR)/, cts_test.tcl eco_lib.tcl eco_edits.tcl set_rc.tcl \
+  $(FLOW_DIR)/cts_post.tcl $(addprefix $(FLOW_DIR)/, clock_edits.tcl cts_test.tcl eco_lib.tcl eco_edits.tcl set_rc.tcl \
   fastroute.tcl sdc/capture.sdc)
 STAGE_INPUTS_grt = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/fastroute.tcl \
   $(wildcard $(FLOW_DIR)/grt_*.tcl)

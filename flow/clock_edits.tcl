@@ -1,0 +1,136 @@
+# Edits of the built clock tree, sourced by cts_post.tcl after the tree and
+# the forwarded-clock leaves exist, ahead of the SRAM and test-clock taps.
+# Needs ::pin_arrival and ::clock_pin from cts_post.tcl.
+
+# The Liberty fanout limit of 8 binds the tree too. The tree builder gave the
+# root buffer of the second output's first-in first-out gated clock 16 loads
+# (signoff-05, electrical, every mode and corner), whatever its cluster size.
+# Each tree buffer with more than 8 loads is split: the loads are sorted by x
+# and cut into even groups of at most 8, and each group after the first gets a
+# copy of the buffer, on the same input net and at the same place, so that
+# both copies see the same input wire.
+proc ::split_tree_fanout { block limit } {
+  set split 0
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set master [$inst getMaster]
+    set output [$inst findITerm X]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $iterm $x]
+      }
+    }
+    set count [llength $loads]
+    if { $count <= $limit } {
+      continue
+    }
+    set groups [expr { ($count + $limit - 1) / $limit }]
+    set size [expr { ($count + $groups - 1) / $groups }]
+    set loads [lsort -integer -index 1 $loads]
+    set input [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] bx by
+    for { set group 1 } { $group < $groups } { incr group } {
+      set name "[$inst getName]_split$group"
+      set copy [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block "[$net getName]_split$group"]
+      $branch setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $branch
+      foreach load [lrange $loads [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $copy setLocation $bx $by
+      $copy setPlacementStatus PLACED
+    }
+    incr split
+    puts "cts: [$inst getName] drove $count loads, now $groups buffers of at most $size"
+  }
+  puts "cts: $split tree buffers split to at most $limit loads"
+}
+
+# The four forwarded-clock leaves (cts_post.tcl) each hang on the leaf net
+# that clocked their data_q[0]. Their arrivals then differ by the depth and
+# wire of those leaves: 3.222 to 3.741 ns at the leaf buffers' inputs on the
+# eco-01 layout (slow corner, extracted), which with the clock-pin buffers
+# that the test session then added on egress 3 gave clk_link a port skew of
+# 0.797 ns against 0.5 in signoff-05. Each leaf may move up its own branch,
+# through tree buffers only, so that no clock gate or multiplexer is passed
+# and the registers keep their gating; it takes the net whose arrival at its
+# data registers comes closest to the earliest of the four. Nets already at
+# the fanout limit are passed over.
+proc ::balance_egress_leaves { block outputs limit } {
+  set leaves [dict create]
+  foreach output $outputs {
+    set buffer [$block findInst clkbuf_egress_$output]
+    set registers {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if { ![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isPad] } {
+        lappend registers $iterm
+      }
+    }
+    if { [llength $registers] == 0 } {
+      error "cts: clknet_egress_$output has no register loads"
+    }
+    dict set leaves $output [list $buffer $registers]
+  }
+  proc ::leaf_arrival { registers } {
+    set total 0.0
+    foreach iterm $registers {
+      set total [expr { $total + [::pin_arrival $iterm] }]
+    }
+    return [expr { $total / [llength $registers] }]
+  }
+  estimate_parasitics -placement
+  set before {}
+  dict for {output leaf} $leaves {
+    lappend before [::leaf_arrival [lindex $leaf 1]]
+  }
+  set target [tcl::mathfunc::min {*}$before]
+  dict for {output leaf} $leaves {
+    lassign $leaf buffer registers
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set candidates {}
+    set net $feed
+    while { $net ne "NULL" } {
+      if { $net eq $feed || [llength [$net getITerms]] - 1 < $limit } {
+        lappend candidates $net
+      }
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      if { ![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    set best ""
+    foreach net $candidates {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set arrival [::leaf_arrival $registers]
+      if { $best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target) } {
+        set best [list $net $arrival]
+      }
+    }
+    lassign $best net arrival
+    $input disconnect
+    $input connect $net
+    puts [format "cts: clknet_egress_%s registers at %.3f ns (%.3f before, target %.3f), fed from %s, %d candidates" \
+      $output $arrival [lindex $before [lsearch $outputs $output]] $target [$net getName] [llength $candidates]]
+  }
+  estimate_parasitics -placement
+}
