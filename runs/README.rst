@@ -277,6 +277,15 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - clean, density included
      - 1.245 (sign-off figure)
+   * - inc-02
+     - 49cdc5f, sign-00 round 2 database
+     - route of the changed nets with the tree's rule kept, experiment
+     - --
+     - --
+     - --
+     - --
+     - DRT-1010 on SRAM and pad nets; 470,752 after the second pass with those unrouted, stopped
+     - --
 
 The records:
 
@@ -353,6 +362,10 @@ The records:
   and the clock report on its layout.
 - ``signoff-05.rst``: the sign-off of the eco-01 GDS; 24 checks pass,
   clk_link port skew, eg3 output setup and one clock-buffer fanout open.
+- ``inc-02.rst``: a route of the changed nets with the clock nets' rule
+  kept (``inc-02.patch``); the router refuses the read-back wires at SRAM
+  and pad pins, and with those unrouted too its first passes did not
+  converge, so the ECO keeps the full route.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
   signoff-04, committed unchanged; a later run's record check compares
   with them.
