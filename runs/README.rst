@@ -286,6 +286,15 @@ standard-cell area without fill, decap, pads and macros.
      - --
      - DRT-1010 on SRAM and pad nets; 470,752 after the second pass with those unrouted, stopped
      - --
+   * - sign-01
+     - 38a99fe, clean clone, ``make signoff``
+     - every stage to GDS, sign-off and own checks
+     - -0.099 (eg3_frame output); clk_core met, ECO +0.121
+     - see record
+     - +0.095 (met in every mode)
+     - 0
+     - 0 router violations, DRC clean, density included
+     - 1.248 (sign-off figure)
 
 The records:
 
@@ -366,9 +375,12 @@ The records:
   kept (``inc-02.patch``); the router refuses the read-back wires at SRAM
   and pad pins, and with those unrouted too its first passes did not
   converge, so the ECO keeps the full route.
+- ``sign-01.rst``: ``make signoff`` from a clean checkout of 38a99fe, with
+  each stage's wall time; 25 checks pass, clocks and electrical fail only on
+  stale pending rows, and eg3_frame output setup (-0.099 ns) is open.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
-  signoff-04, committed unchanged; a later run's record check compares
-  with them.
+  sign-01, committed unchanged; a later run's record check compares with
+  them.
 - ``rebuild-00.rst``: ``make signoff`` from a clean checkout, which
   repeated the working runs exactly up to the ECO, where it was stopped.
 - ``trial-synthesis.rst``: cell counts for N = 4, 6 and 8, and the choice

@@ -1,15 +1,15 @@
 name,figure,value
 daphnite,bench_throughput_pct,100
-daphnite,cell_area_um2,1.26102e+06
+daphnite,cell_area_um2,1.2481e+06
 daphnite,core_area_um2,3.32063e+06
 daphnite,die_area_um2,6.6564e+06
-daphnite,excepted_endpoints,23170
+daphnite,excepted_endpoints,23158
 daphnite,exceptions,35
-daphnite,hold_slack_ns,0.062096
+daphnite,hold_slack_ns,0.095377
 daphnite,max_delays_ns,7.407
 daphnite,period_ns,7.407
-daphnite,power_mw,122.416
-daphnite,setup_slack_ns,-0.047692
-daphnite,synth_cells,47717
-daphnite,timed_endpoints,66642
-daphnite,wire_length_um,3.72244e+06
+daphnite,power_mw,122.453
+daphnite,setup_slack_ns,-0.099257
+daphnite,synth_cells,47749
+daphnite,timed_endpoints,66668
+daphnite,wire_length_um,3.78971e+06
