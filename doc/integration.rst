@@ -449,20 +449,20 @@ cycles as the longest chain. Lockup latches add no shift cycle.
    * - 0
      - in0_data[0]
      - eg0_data[0]
-     - 632
-     - 3
-     - 632
+     - 633
+     - 1
+     - 633
    * - 1
      - in0_data[1]
      - eg0_data[1]
      - 632
-     - 1
+     - 2
      - 632
    * - 2
      - in0_data[2]
      - eg0_data[2]
      - 632
-     - 3
+     - 4
      - 632
    * - 3
      - in0_data[3]
@@ -497,39 +497,39 @@ cycles as the longest chain. Lockup latches add no shift cycle.
    * - 8
      - in2_data[0]
      - eg2_data[0]
-     - 632
-     - 1
-     - 632
+     - 633
+     - 2
+     - 633
    * - 9
      - in2_data[1]
      - eg2_data[1]
-     - 632
+     - 631
      - 2
-     - 632
+     - 631
    * - 10
      - in2_data[2]
      - eg2_data[2]
-     - 632
-     - 0
-     - 632
+     - 633
+     - 1
+     - 633
    * - 11
      - in2_data[3]
      - eg2_data[3]
      - 632
-     - 1
+     - 2
      - 632
    * - 12
      - in3_data[0]
      - eg3_data[0]
-     - 632
-     - 1
-     - 632
+     - 633
+     - 0
+     - 633
    * - 13
      - in3_data[1]
      - eg3_data[1]
-     - 632
+     - 633
      - 0
-     - 632
+     - 633
    * - 14
      - in3_data[2]
      - eg3_data[2]
@@ -642,9 +642,9 @@ these views, together with the pad map above.
 Open items
 ==========
 
-The design is not signed off. Every figure in this section comes from the
-sign-off record in ``runs/`` and must be replaced by the record of the run
-that signs off, from which the hand-off views must also be built.
+Release 1.0 is not signed off. The hand-off views are those of the signing
+run sign-01, whose sign-off judged the same database and GDS. Its one
+design miss and the figures that integration depends on are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -653,23 +653,25 @@ that signs off, from which the hand-off views must also be built.
    * - Item
      - Figure
      - Record
-   * - clk_core setup, func and mbist, slow corner
-     - -0.048 ns on one endpoint
-     - signoff-04
-   * - capacitance on one net of the assigner decode, slow corner
-     - 321.3 fF against 300 fF
-     - signoff-04
+   * - eg3_frame output setup against eg3_clk, func and mbist, slow corner
+     - -0.099 ns, 1 of 21 egress endpoints; every other egress output met
+     - sign-01
+   * - clk_core and every other setup, every mode and corner
+     - met
+     - sign-01
    * - hold, every mode and corner
-     - met, worst +0.062 ns
-     - signoff-04
+     - met, worst +0.095 ns
+     - sign-01
    * - power on the BIST run
-     - 122.42 mW
-     - signoff-04
+     - 122.45 mW
+     - sign-01
    * - static drop on the BIST run
-     - 0.29% on VDD, 0.42% on VSS, against 1.6%
-     - signoff-04
+     - 0.31%, against 1.6%
+     - sign-01
 
-The views built so far are those of route-06, which signoff-04 judged. The
-scan chain lengths and the pad map in this document are checked against
-the final database by ``make views`` and will follow the signing run
-without editing.
+At the slow corner the frame bit of egress 3 can therefore reach the pin
+up to 0.1 ns after the window of the Egress timing section, so a receiver
+that samples eg3_frame with the forwarded clock needs that much more setup
+margin on that bit. At the typical and fast corners it meets the window. The scan chain lengths and the pad map in this
+document are checked against the final database of sign-01 by ``make
+views``.

@@ -378,6 +378,9 @@ The records:
 - ``sign-01.rst``: ``make signoff`` from a clean checkout of 38a99fe, with
   each stage's wall time; 25 checks pass, clocks and electrical fail only on
   stale pending rows, and eg3_frame output setup (-0.099 ns) is open.
+- ``release-1.0.rst``: ``signoff run --release`` on sign-01's results,
+  ``make views`` and ``make mbist-final`` (nine of nine macros pass) on
+  its final database.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
   sign-01, committed unchanged; a later run's record check compares with
   them.

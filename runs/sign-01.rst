@@ -64,8 +64,10 @@ Stage wall times (``scripts/stage_times.py`` on the build folder):
      - 4:10:39
    * - sign-off command (beside the project's checks)
      - 0:56
-   * - total to the sign-off verdict
-     - 5:06
+   * - project's checks (stricter antenna deck the longest, then the clock report)
+     - 1:07
+   * - total, 09:53:34 to 15:11:37
+     - 5:18:03
 
 The clock tree took 5.6 minutes longer than in sign-00 for the new leaf
 balancing, which times each candidate net. Detailed routing and ECO round
@@ -191,3 +193,34 @@ The project's checks in the same run::
    PASS  spare-distance: 170.1 um farthest from a group, 134 groups, 4 channels with at least 10 groups each, channel spacing up to 161.2 um
    PASS  utilization: floorplan 51.93%, 6_final.odb 61.53%, die 2580 x 2580 um, core 1822.6 x 1822.0 um
    PASS  ir-workload: VDD 13.38 mV (1.12%), VSS 8.60 mV (0.72%), limit 2.0% each, 68.09 mW at 1.25 times (54.47 mW core, 125.11 mW of I/O cells left off the grid), workload activity of workload.vcd, extracted parasitics
+   PASS  antenna-strict: no violation with metal ratio over 220, strict deck
+
+The clock report (``make clocks STAGE=6_final``, slow corner, extracted),
+the last of the project's checks::
+
+   clock      sinks        count  min (ns)      mean       max      skew
+   clk_core   registers     6277     2.707     3.237     4.073     1.367
+   clk_core   srams            9     2.261     2.495     2.678     0.417
+   clk_link   registers      746     3.023     3.363     4.136     1.114
+   in0_clk    registers      759     1.779     1.973     2.077     0.299
+   in1_clk    registers      756     1.474     1.771     1.874     0.400
+   in2_clk    registers      756     1.586     1.787     1.892     0.306
+   in3_clk    registers      759     1.584     1.864     1.997     0.413
+   spi_sclk   registers       87     1.380     1.572     1.728     0.348
+   eg0_clk pad input  3.557 ns, data registers  3.540 to  3.548 ns (5)
+   eg1_clk pad input  3.424 ns, data registers  3.412 to  3.417 ns (5)
+   eg2_clk pad input  3.546 ns, data registers  3.519 to  3.534 ns (5)
+   eg3_clk pad input  3.886 ns, data registers  3.846 to  3.857 ns (5)
+
+Against the Floorplan document's targets, the forwarded clocks are each
+within 0.05 ns of their data registers, and in0_clk meets its 0.3 ns of
+skew. The clk_core and clk_link skew (0.75 ns) and insertion (3.5 ns), the
+skew of in1_clk to in3_clk and spi_sclk (0.3 ns) and the SRAM lead (0.7
++/- 0.15 ns; 0.508 to 0.788 ns here, five macros under 0.55) are missed
+and stand in signoff/pending under clock-skew and sram-lead. The SRAM
+leads were 0.547 to 0.758 ns at the tree stage, on placement estimates,
+and moved between the tree stage and the final database; which buffers
+moved them was not read. The egress 3 data registers arrive 0.31 to 0.44
+ns after the other outputs', against 0.12 ns on placement estimates in
+the tree stage.
+
