@@ -337,9 +337,25 @@ The one that gives the lead nearest 0.7 ns is kept, on a net with fewer
 than eight loads.
 
 Each egress group's four data registers, its strobe register and the input
-of its clock pad share one new leaf buffer (sg13g2_buf_8), fed from the net
-that clocked data_q[0]. The pad and its data therefore leave the tree at
-the same point, and a full leaf never has to take the pad.
+of its clock pad share one new leaf buffer (sg13g2_buf_16), fed at first
+from the net that clocked data_q[0]. The pad and its data therefore leave
+the tree at the same point, and a full leaf never has to take the pad. The
+four leaves hang at different depths of the clk_link tree, so each leaf
+buffer may then move up its own branch, through tree buffers only, to the
+net that brings its registers nearest the earliest of the four (on
+placement estimates at the slow corner). The test session puts no
+clock-pin buffer on these registers, since a buffer on the registers alone
+would put the data behind the pad's clock. In signoff-05, with an
+sg13g2_buf_8 at each leaf, fixed feeds and such buffers on egress 3,
+clk_link port skew was 0.797 ns against 0.5 and eg3 output setup
+-0.252 ns; in sign-01 they were 0.469 ns and -0.099 ns (on eg3_frame
+alone).
+
+The tree builder gave the root buffer of output 2's FIFO data clock 16
+loads, whatever its cluster size, against the Liberty fanout limit of 8
+that sign-off applies to clock nets too. The hook therefore splits every
+tree buffer with more than eight loads into copies on the same input net,
+each taking at most eight loads sorted by position.
 
 After both changes the SDC is read again with ``::clock_tree_built`` set,
 clocks are propagated and timing is repaired at both corners with 0.3 ns
@@ -479,6 +495,44 @@ gate tap needs a buffer of its own beside the gates, so that the trunk
 takes one load, and the free leaves by the banks need balancing first;
 neither is built, and the clk_core and clk_link skew and insertion
 targets stay open.
+
+The final layouts give the figures below (``flow/clock_report.tcl`` on
+``6_final.odb``, slow corner, extracted). route-06 had the tree of the
+stock settings; eco-01 and sign-01 have the balanced tree, and sign-01
+also the egress leaf balancing and the fanout split above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Sinks
+     - route-06 (ns)
+     - eco-01 (ns)
+     - sign-01 (ns)
+   * - clk_core registers
+     - 3.04 to 4.44, skew 1.40
+     - 2.77 to 4.17, skew 1.40
+     - 2.71 to 4.07, skew 1.37
+   * - clk_link registers
+     - 1.68 to 3.70, skew 2.02
+     - skew 1.24
+     - 3.02 to 4.14, skew 1.11
+   * - in0_clk to in3_clk registers, skew
+     - --
+     - 0.30, 0.41, 0.31, 0.42
+     - 0.30, 0.40, 0.31, 0.41
+   * - spi_sclk registers, skew
+     - --
+     - 0.35
+     - 0.35
+   * - SRAM lead
+     - 0.50 to 0.86
+     - 0.56 to 0.81
+     - 0.51 to 0.79
+
+Only in0_clk meets its target. The clk_core and clk_link skew and
+insertion, the skew of the other local trees and the SRAM lead stand in
+signoff/pending with the sign-01 figures.
 
 In test mode every domain runs from clk_core through its clock
 multiplexer. The tree builder treats the multiplexer's clk_core input as a
