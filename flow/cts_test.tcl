@@ -13,6 +13,7 @@ eco_read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
 egress_drive
+egress_delay_placement
 test_input_delays
 link_reset_clock_delay
 spi_miso_clock_tap

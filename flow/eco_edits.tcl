@@ -36,6 +36,38 @@ proc egress_drive { } {
   }
 }
 
+# Egress delay lines. Each egress output passes two sg13g2_dlygate4sd3_1
+# between its register and its pad, and the placer put some first stages
+# beside the register and the second beside the pad, so that a delay cell
+# drove the whole wire: on sign-01, 526 um and 103 fF behind the first cell
+# of egress 3's frame line (1.15 ns), and eg3_frame missed its window by
+# 0.099 ns at the slow corner. A first stage over 100 um from its second
+# moves beside it, so that the sg13g2_sdfrbpq_2 register drives the wire.
+# On sign-01's tree-stage database (placement estimates, slow corner) this
+# took eg3_frame from -0.05 to +0.26 ns and eg3_data[2] from -0.09 ns to met,
+# with output hold above +1.3 ns.
+proc egress_delay_placement { } {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(u_core\.g_output\\\[\d\\\]\.u_egress\.(u_frame_delay|g_data_delay\\\[\d\\\]\.u_data_delay))\.g_stage\\\[0\\\]\.u_cell$} \
+           [$inst getName] -> line] } {
+      continue
+    }
+    set next [$block findInst "$line.g_stage\\\[1\\\].u_cell"]
+    if { $next eq "NULL" } {
+      error "eco: no second stage for $line"
+    }
+    lassign [$inst getLocation] x0 y0
+    lassign [$next getLocation] x1 y1
+    if { abs($x1 - $x0) + abs($y1 - $y0) > [ord::microns_to_dbu 100.0] } {
+      $inst setLocation $x1 $y1
+      incr moved
+    }
+  }
+  puts "eco: $moved egress delay-line first stages moved beside their second"
+}
+
 # A chain of count sg13g2_dlygate4sd3_1 between a net and some of its loads
 # (STA objects), placed at (x, y) in microns; the legalizer then finds each a
 # site.
