@@ -44,7 +44,7 @@ proc egress_drive { } {
 # 0.099 ns at the slow corner. A first stage over 100 um from its second
 # moves beside it, so that the sg13g2_sdfrbpq_2 register drives the wire.
 # On sign-01's tree-stage database (placement estimates, slow corner) this
-# took eg3_frame from -0.05 to +0.26 ns and eg3_data[2] from -0.09 ns to met,
+# took eg3_frame from -0.05 to +0.26 ns and eg3_data[2] from -0.09 to +0.30 ns,
 # with output hold above +1.3 ns.
 proc egress_delay_placement { } {
   set block [ord::get_db_block]

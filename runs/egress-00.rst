@@ -36,13 +36,15 @@ The others stand 4 to 26 um apart. Output setup slack before and after
 
                    before    after
    eg3_frame       -0.05     +0.26
-   eg3_data[2]     -0.09     met (over +0.09)
+   eg3_data[2]     -0.09     +0.30
    eg2_frame       +0.32     +0.42
+   eg1_data[1]     +0.19     +0.39
+   eg0_data[2]     +0.23     +0.31
    eg0_data[0]     -0.04     -0.04
    eg2_data[0]     -0.05     -0.05
    eg2_data[1]      0.00      0.00
 
-Output hold stays above +1.3 ns on every port. The small misses of egress
+Output hold stays above +1.3 ns on every port (the moved lines lose 0.08 to 0.33 ns of it). The small misses of egress
 0 and 2 at this stage were met in sign-01's sign-off after the ECO. Moving
 every first stage, near or not, made those three 0.01 to 0.02 ns worse,
 so only lines over 100 um apart move. The edit is in
