@@ -295,6 +295,15 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - 0 router violations, DRC clean, density included
      - 1.248 (sign-off figure)
+   * - egress-00
+     - 38a99fe, sign-01 tree-stage database
+     - egress delay-line move, probe on placement estimates
+     - eg3_frame -0.05 to +0.26 (egress outputs only)
+     - --
+     - output hold over +1.3
+     - --
+     - not routed
+     - --
 
 The records:
 
@@ -381,6 +390,10 @@ The records:
 - ``release-1.0.rst``: ``signoff run --release`` on sign-01's results,
   ``make views`` and ``make mbist-final`` (nine of nine macros pass) on
   its final database.
+- ``egress-00.rst``: the first cell of five egress delay lines drove the
+  wire to the pad side; moved beside the second (``egress-00.tcl``),
+  eg3_frame goes from -0.05 to +0.26 ns on placement estimates. Now in the
+  tree-stage edits, not yet routed.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
   sign-01, committed unchanged; a later run's record check compares with
   them.
