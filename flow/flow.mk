@@ -40,7 +40,7 @@ STAGE_INPUTS_eco = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_DIR)/, eco_lib.tcl e
 STAGE_INPUTS_final = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/final_*.tcl) \
   $(wildcard $(FLOW_DIR)/gds_*.py)
 
-.PHONY: synth floorplan place cts grt route eco eco-report final timing clocks check-floorplan layout-png \
+.PHONY: synth floorplan place cts grt route eco eco-report final timing clocks clock-branches check-floorplan layout-png \
   clean-flow flow-force
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -157,6 +157,11 @@ timing:
 clocks:
 	STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb openroad -exit -no_splash -threads 4 \
 	  $(FLOW_DIR)/clock_report.tcl | tee $(FLOW_WORK)/clocks_$(STAGE).txt
+
+# the tree cells ahead of the earliest and latest registers, and arrivals by branch kind
+clock-branches:
+	STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb openroad -exit -no_splash -threads 4 \
+	  $(FLOW_DIR)/clock_branches.tcl | tee $(FLOW_WORK)/clock_branches_$(STAGE).txt
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	openroad -python -exit -no_splash $(FLOW_DIR)/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
