@@ -300,10 +300,19 @@ standard-cell area without fill, decap, pads and macros.
      - egress delay-line move, probe on placement estimates
      - eg3_frame -0.05 to +0.26 (egress outputs only)
      - --
-     - output hold over +1.3
+     - output hold over +1.3 (slow corner)
      - --
      - not routed
      - --
+   * - sign-02
+     - 4beb2c8, clean clone, ``make signoff``
+     - every stage to GDS, sign-off and own checks
+     - -0.088 (eg2_data[1] output); clk_core met, ECO +0.108
+     - see record
+     - +0.068 (met in every mode)
+     - 0
+     - 0 router violations, DRC clean, density included
+     - 1.246 (sign-off figure)
 
 The records:
 
@@ -393,9 +402,13 @@ The records:
 - ``egress-00.rst``: the first cell of five egress delay lines drove the
   wire to the pad side; moved beside the second (``egress-00.tcl``),
   eg3_frame goes from -0.05 to +0.26 ns on placement estimates. Now in the
-  tree-stage edits, not yet routed.
+  tree-stage edits, routed and signed in sign-02.
+- ``sign-02.rst``: ``make signoff`` from a clean checkout of 4beb2c8, with
+  each stage's wall time (5:07:53 in all); 27 checks pass, eg3_frame meets,
+  and eg2_data[1] output setup (-0.088 ns) is open; the SRAM leads meet
+  their target; the clock tree read branch by branch.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
-  sign-01, committed unchanged; a later run's record check compares with
+  sign-02, committed unchanged; a later run's record check compares with
   them.
 - ``rebuild-00.rst``: ``make signoff`` from a clean checkout, which
   repeated the working runs exactly up to the ECO, where it was stopped.
