@@ -349,7 +349,15 @@ would put the data behind the pad's clock. In signoff-05, with an
 sg13g2_buf_8 at each leaf, fixed feeds and such buffers on egress 3,
 clk_link port skew was 0.797 ns against 0.5 and eg3 output setup
 -0.252 ns; in sign-01 they were 0.469 ns and -0.099 ns (on eg3_frame
-alone).
+alone). The first cell of eg3_frame's delay line, placed beside its
+register, drove the 526 um wire to the second, beside the pad. The
+tree-stage edits (``egress_delay_placement`` in flow/eco_edits.tcl) now
+move the first cell of any egress delay line that stands over 100 um from
+its second to the second's place, so that the register drives the long
+wire (runs/egress-00.rst). In sign-02 clk_link port skew was 0.496 ns and
+the egress output setup -0.088 ns, on eg2_data[1] alone (eg3_frame
++0.386 ns): that output is one of the four whose path has a gate and a
+buffer between the delay line and the scan-out multiplexer.
 
 The tree builder gave the root buffer of output 2's FIFO data clock 16
 loads, whatever its cluster size, against the Liberty fanout limit of 8
@@ -498,41 +506,56 @@ targets stay open.
 
 The final layouts give the figures below (``flow/clock_report.tcl`` on
 ``6_final.odb``, slow corner, extracted). route-06 had the tree of the
-stock settings; eco-01 and sign-01 have the balanced tree, and sign-01
-also the egress leaf balancing and the fanout split above.
+stock settings; eco-01, sign-01 and sign-02 have the balanced tree, and
+sign-01 and sign-02 also the egress leaf balancing and the fanout split
+above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 20 20 20 20
 
    * - Sinks
      - route-06 (ns)
      - eco-01 (ns)
      - sign-01 (ns)
+     - sign-02 (ns)
    * - clk_core registers
      - 3.04 to 4.44, skew 1.40
      - 2.77 to 4.17, skew 1.40
      - 2.71 to 4.07, skew 1.37
+     - 2.78 to 4.18, skew 1.40
    * - clk_link registers
      - 1.68 to 3.70, skew 2.02
      - skew 1.24
      - 3.02 to 4.14, skew 1.11
+     - 3.02 to 4.10, skew 1.08
    * - in0_clk to in3_clk registers, skew
      - --
      - 0.30, 0.41, 0.31, 0.42
      - 0.30, 0.40, 0.31, 0.41
+     - 0.29, 0.40, 0.31, 0.41
    * - spi_sclk registers, skew
      - --
+     - 0.35
      - 0.35
      - 0.35
    * - SRAM lead
      - 0.50 to 0.86
      - 0.56 to 0.81
      - 0.51 to 0.79
+     - 0.57 to 0.80
 
-Only in0_clk meets its target. The clk_core and clk_link skew and
-insertion, the skew of the other local trees and the SRAM lead stand in
-signoff/pending with the sign-01 figures.
+In sign-02 in0_clk and the SRAM lead meet their targets. The clk_core and
+clk_link skew and insertion and the skew of the other local trees stand
+in signoff/pending with the sign-02 figures. Read branch by branch on
+sign-02's final database (``flow/clock_branches.tcl``, runs/sign-02.rst),
+clk_core's skew comes from the gated branches: the tree builder brings
+each clock gate's input to the arrival of the free registers, and the gate
+(about 0.41 ns), the tree built behind it (up to five stages, 0.67 ns) and
+a test-mode clock-pin buffer (0.34 ns) then come on top; the free tree
+itself spreads 0.59 ns. clk_link's latest registers are the link-reset
+synchronizer behind its five intended delay buffers (4.10 ns), then the
+egress 3 data registers (3.89 ns).
 
 In test mode every domain runs from clk_core through its clock
 multiplexer. The tree builder treats the multiplexer's clk_core input as a
