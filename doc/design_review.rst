@@ -45,7 +45,7 @@ layout.
        clocks 100 ppm faster than clk_link after a backlog of two slices per
        output, every slice delivered whole with one idle cycle between
        slices (100.00% of offered bytes, the bench_throughput_pct goal of
-       sign-01). +test=credit, a pause of (N - 2) x 10.8 us on output 1
+       sign-02). +test=credit, a pause of (N - 2) x 10.8 us on output 1
        and then one of N - 2 slice times of 64-byte fragments on all four
        outputs, both with no drop, and a pause without end whose drops are
        counted.
