@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 
 egress_drive
 egress_delay_placement
+egress_gated_lines
 test_input_delays
 link_reset_clock_delay
 spi_miso_clock_tap

@@ -68,6 +68,53 @@ proc egress_delay_placement { } {
   puts "eco: $moved egress delay-line first stages moved beside their second"
 }
 
+# Egress data lines with logic behind the delay line. On four of the sixteen
+# data outputs (eg0_data[0], eg2_data[0] to [2] in sign-02) synthesis put a
+# sg13g2_nor2b_1 after the delay line, and placement a sg13g2_buf_2 after
+# that, ahead of the scan-out multiplexer, about 0.45 ns more than the other
+# twelve; eg2_data[1] missed its window by 0.088 ns at the slow corner in
+# sign-02, while its output hold at the fast corner stood at +0.397 ns. The
+# second stage of such a line becomes sg13g2_dlygate4sd2_1. On sign-02's
+# tree-stage database (placement estimates, runs/egress-01.rst) this took
+# those four setups from -0.05..+0.10 to +0.25..+0.41 ns at the slow corner and
+# their hold from +0.33..+0.41 to +0.21..+0.29 ns at the fast corner (the
+# worst egress hold was the frames' +0.22 ns).
+proc egress_gated_lines { } {
+  set swapped 0
+  foreach pin [get_pins u_pad_eg*_data_*/c2p] {
+    if { ![regexp {u_pad_eg(\d)_data_(\d)} [get_full_name $pin] -> output bit] } {
+      error "eco: unexpected pad pin [get_full_name $pin]"
+    }
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      error "eco: [get_full_name $pin] has [llength $drivers] drivers"
+    }
+    set mux [get_full_name [[lindex $drivers 0] instance]]
+    set a0 [get_pins -quiet $mux/A0]
+    if { $a0 eq "" } {
+      error "eco: the driver $mux of [get_full_name $pin] is no multiplexer"
+    }
+    set source [get_pins -of_objects [get_nets -of_objects $a0] -filter "direction == output"]
+    if { [llength $source] != 1 } {
+      error "eco: $mux/A0 has [llength $source] drivers"
+    }
+    if { [string match sg13g2_dlygate* [get_property [[lindex $source 0] instance] ref_name]] } {
+      continue
+    }
+    set stage [get_cells -quiet "u_core.g_output\\\[$output\\\].u_egress.g_data_delay\\\[$bit\\\].u_data_delay.g_stage\\\[1\\\].u_cell"]
+    if { $stage eq "" } {
+      error "eco: no second delay stage for eg${output}_data\[$bit\]"
+    }
+    # the delay cells are dont_touch so that repair keeps them
+    unset_dont_touch $stage
+    replace_cell $stage sg13g2_dlygate4sd2_1
+    set_dont_touch $stage
+    puts "eco: eg${output}_data\[$bit\] passes [get_full_name [[lindex $source 0] instance]] after its delay line; second stage sg13g2_dlygate4sd2_1"
+    incr swapped
+  }
+  puts "eco: $swapped egress delay lines with a shorter second stage"
+}
+
 # A chain of count sg13g2_dlygate4sd3_1 between a net and some of its loads
 # (STA objects), placed at (x, y) in microns; the legalizer then finds each a
 # site.

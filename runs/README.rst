@@ -313,6 +313,15 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - 0 router violations, DRC clean, density included
      - 1.246 (sign-off figure)
+   * - egress-01
+     - 4beb2c8, sign-02 tree-stage database
+     - shorter second delay stage on four egress data lines, probe on placement estimates
+     - eg2_data[1] 0.00 to +0.31 (egress outputs only)
+     - --
+     - those four outputs +0.21 to +0.29 (fast corner)
+     - --
+     - not routed
+     - --
 
 The records:
 
@@ -407,6 +416,10 @@ The records:
   each stage's wall time (5:07:53 in all); 27 checks pass, eg3_frame meets,
   and eg2_data[1] output setup (-0.088 ns) is open; the SRAM leads meet
   their target; the clock tree read branch by branch.
+- ``egress-01.rst``: the four egress data lines with a gate and a buffer
+  after their delay line get a shorter second stage (``egress-01.tcl``);
+  at the tree stage eg2_data[1] goes from 0.00 to +0.31 ns, and the four
+  lines' fast-corner hold stays at +0.21 ns or more. Now in the tree-stage edits, not yet routed.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
   sign-02, committed unchanged; a later run's record check compares with
   them.

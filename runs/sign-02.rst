@@ -153,12 +153,13 @@ straight from the delay line to the multiplexer. Their slacks are
 other data outputs and +0.386 to +0.593 ns for the frames. At the tree
 stage, on placement estimates, eg2_data[1] stood at 0.00 ns and
 eg2_data[0] at -0.05 ns (runs/egress-00.rst), so the miss was visible
-before routing. Output hold has less room than setup needs at
-the fast corner: sign-off's worst output hold there is +0.185 ns (on
-eg2_frame), and the delay lines exist for it. A shorter or faster delay
-line on these four ports, or the gate moved ahead of the delay line, would
-trade against that hold; the fast-corner hold of these four ports alone
-was not read, and that edit has not been written or run.
+before routing. The delay lines exist for output hold at the fast
+corner, where sign-off's worst output hold is +0.185 ns (eg2_frame); its
+fast-corner hold report gives these four data outputs +0.309 to
++0.397 ns. A shorter delay line on these four ports trades against that
+hold. After the run, egress-01 put a shorter second delay stage on the
+four lines into the tree-stage edits, judged on placement estimates at
+both corners and not yet routed.
 
 Attempts on the egress output timing so far, two: the leaf
 balancing of 38a99fe (signoff-05 -0.252 ns on four endpoints to sign-01
