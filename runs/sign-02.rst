@@ -88,8 +88,8 @@ Stage wall times (``scripts/stage_times.py`` on the build folder):
      - 5:07:53
 
 The run needed three ECO rounds where sign-01 needed two: after round 2
-the capture-mode hold stood at +0.058 ns and one net (after
-``store_data[46]`` of output 2) was over its slew limit, so round 3 ran.
+timing met the plan's margins, but one net (after ``store_data[46]`` of
+output 2) was still over its slew limit, so round 3 ran.
 The ECO rounds, from the stage log (setup at the slow corner and hold at
 the fast one, on the extraction of each round's own route; rules counts
 slew and capacitance misses off the pad pins)::
@@ -109,9 +109,10 @@ slew and capacitance misses off the pad pins)::
    eco: met with margin after round 3 at 19:50:30
 
 The plan's margins before fill and antenna repair (setup +0.1 ns, hold
-+0.05 ns) were met on the ECO's own extraction. The ECO's own report does
-not time the egress outputs against their forwarded clocks as sign-off
-does, so its func setup (+0.108 ns) does not show the miss below.
++0.05 ns) were met on the ECO's own extraction. The ECO's own report reads
+``flow/sdc/flow.sdc``, which leaves the egress outputs out of the flow's
+timing (sign-off times them from ``func.sdc`` against their forwarded
+clocks), so its func setup (+0.108 ns) does not show the miss below.
 Sign-off's worst slack per mode, on the final GDS:
 
 .. list-table::
@@ -164,7 +165,8 @@ both corners and not yet routed.
 Attempts on the egress output timing so far, two: the leaf
 balancing of 38a99fe (signoff-05 -0.252 ns on four endpoints to sign-01
 -0.099 ns on one) and the delay-line placement of 28101f7 (sign-01 to
-sign-02, -0.099 ns on eg3_frame to -0.088 ns on eg2_data[1]).
+sign-02, -0.099 ns on eg3_frame to -0.088 ns on eg2_data[1]). The third,
+egress-01's shorter second stage, has no routed result yet.
 
 The project's checks in the same run::
 
