@@ -156,8 +156,12 @@ layout.
      - Sign-off slack check, func mode, egress ports against their
        forwarded clocks at the slow and fast corners on the extracted
        layout. Met on 20 of 21 endpoints in sign-02; eg2_data[1] misses by
-       0.088 ns at the slow corner and is listed in signoff/pending
-       (eg3_frame missed by 0.099 ns in sign-01 and meets in sign-02).
+       0.088 ns at the slow corner (eg3_frame missed by 0.099 ns in
+       sign-01 and meets in sign-02). sign-03, with a shorter second
+       delay stage on four lines, stopped in the ECO with no verdict; a
+       probe on its round-3 database gives eg2_data[1] +0.15 ns and
+       eg3_data[3] +0.03 ns at the slow corner, every egress hold
+       +0.19 ns or more at the fast one (runs/sign-03.rst, not sign-off).
    * - DR-11
      - The IR limit was checked on the lower power. BIST draws about 85 mW
        against about 27 mW at full rate, so 1.6% at the workload would be

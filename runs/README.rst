@@ -322,6 +322,15 @@ standard-cell area without fill, decap, pads and macros.
      - --
      - not routed
      - --
+   * - sign-03
+     - e419312, clean clone, ``make signoff``
+     - stopped in the ECO after three rounds (one slew miss per round on the slot table SRAM's data inputs)
+     - ECO +0.208 after round 3; egress probe on round 3: eg3_data[3] +0.03, eg2_data[1] +0.15
+     - see record
+     - ECO +0.099; egress probe +0.19 (fast corner)
+     - 0
+     - one slew miss (A_DIN[0], 0.63 against 0.5952 ns); no final database
+     - --
 
 The records:
 
@@ -419,7 +428,13 @@ The records:
 - ``egress-01.rst``: the four egress data lines with a gate and a buffer
   after their delay line get a shorter second stage (``egress-01.tcl``);
   at the tree stage eg2_data[1] goes from 0.00 to +0.31 ns, and the four
-  lines' fast-corner hold stays at +0.21 ns or more. Now in the tree-stage edits, not yet routed.
+  lines' fast-corner hold stays at +0.21 ns or more. Now in the tree-stage
+  edits; routed in sign-03 up to the ECO.
+- ``sign-03.rst``: ``make signoff`` from a clean checkout of e419312;
+  make stopped after three ECO rounds, each leaving one slew miss on a
+  different net (the slot table SRAM's data inputs near their 0.5952 ns
+  limit), so no verdict; on the round-3 database eg2_data[1] is +0.15 ns
+  (probe, func.sdc, extracted), eg3_data[3] +0.03 ns.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
   sign-02, committed unchanged; a later run's record check compares with
   them.
