@@ -279,7 +279,7 @@ proc link_reset_clock_delay { } {
 # estimates, and these nets are routed at about twice their bounding box.
 # The driver of each pin over its slew or capacitance limit at the slow
 # corner gets an sg13g2_buf_8 beside it that takes all the net's loads, so
-# that the driver sees only the stub. Pads and SRAMs are left alone: the
+# that the driver sees only the stub. Pad drivers are left alone: the
 # board-facing pad pins are judged by their delay tables, not these limits.
 proc limit_buffers { } {
   with_output_to_variable text {
@@ -309,6 +309,44 @@ proc limit_buffers { } {
     }
     dict set nets [get_full_name $net] $drivers
   }
+  # SRAM inputs near their limit. The kit's SRAM liberty limits the data and
+  # address inputs to 0.5952 ns; the slot table's data inputs sit just under
+  # it, and each round's full route moves their slews by a few percent, so in
+  # sign-03 each round buffered the one input over the limit and the next
+  # route pushed another over (A_DIN[1] 0.62 ns in round 2, A_DIN[0] 0.63 ns
+  # in round 3, which was under the limit in round 2). Every SRAM input over
+  # 0.5 ns, 16% under that limit, is therefore buffered in the same round,
+  # unless its driver is already an sg13g2_buf_8.
+  set near 0
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+                 -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" } {
+      error "eco: no slew at [get_full_name $pin]"
+    }
+    if { $slew <= 0.5 } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    # the SRAM clocks keep the tree's lead
+    if { [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || [string match */A_CLK [get_full_name $pin]] } {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      continue
+    }
+    set ref [get_property [$drivers instance] ref_name]
+    if { $ref eq "sg13g2_buf_8" || [string match sg13g2_IOPad* $ref] } {
+      continue
+    }
+    if { ![dict exists $nets [get_full_name $net]] } {
+      puts [format "eco: SRAM input near its slew limit: %s %.3f ns" [get_full_name $pin] $slew]
+      dict set nets [get_full_name $net] $drivers
+      incr near
+    }
+  }
+  puts "eco: $near SRAM inputs over 0.5 ns taken with them"
   set buffered 0
   foreach name [dict keys $nets] {
     set driver [dict get $nets $name]

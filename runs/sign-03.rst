@@ -99,10 +99,23 @@ liberty's 0.5952 ns limit, and each round's full route moves their
 slews by a few percent, so a net the round did not touch tips over. The
 ECO's limit buffers take only the pins that are over their limit on the
 round's extraction (``limit_buffers`` in flow/eco_edits.tcl), with no
-margin, so the stage chases one net per round. The fix this calls for is
-a margin in ``limit_buffers`` on the SRAM input pins (buffer every data
-and address input within a few percent of its limit in the first
-round); it is not in the flow yet and has not been run.
+margin, so the stage chases one net per round. After the run
+``limit_buffers`` also takes every SRAM input over 0.5 ns (16% under the
+0.5952 ns limit; clock pins and drivers that are already an sg13g2_buf_8
+excepted). Run in one session on round 3's database with round 3's slow
+extraction, it takes six such inputs with the one over its limit::
+
+   eco: SRAM input near its slew limit: u_core.g_output[0].u_output.u_bank_1.u_macro/A_DIN[27] 0.512 ns
+   eco: SRAM input near its slew limit: u_core.g_output[0].u_output.u_bank_1.u_macro/A_DIN[24] 0.500 ns
+   eco: SRAM input near its slew limit: u_core.g_output[2].u_output.u_bank_0.u_macro/A_DIN[31] 0.560 ns
+   eco: SRAM input near its slew limit: u_core.g_output[2].u_output.u_bank_0.u_macro/A_DIN[29] 0.511 ns
+   eco: SRAM input near its slew limit: u_core.g_output[3].u_output.u_bank_0.u_macro/A_DIN[31] 0.522 ns
+   eco: SRAM input near its slew limit: u_core.u_assigner.u_table.u_macro/A_BIST_EN 0.882 ns
+   eco: 6 SRAM inputs over 0.5 ns taken with them
+   eco: 7 nets over their slew or capacitance limit buffered
+
+(A_BIST_EN's own limit is 1 ns.) No route has been run with it, so
+whether the ECO now converges is not known.
 
 Egress outputs on the routed round-3 database (a probe, not sign-off):
 ``flow/sta_load.tcl`` with func.sdc alone (flow.sdc false-paths the
