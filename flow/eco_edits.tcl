@@ -310,13 +310,15 @@ proc limit_buffers { } {
     dict set nets [get_full_name $net] $drivers
   }
   # SRAM inputs near their limit. The kit's SRAM liberty limits the data and
-  # address inputs to 0.5952 ns; the slot table's data inputs sit just under
-  # it, and each round's full route moves their slews by a few percent, so in
-  # sign-03 each round buffered the one input over the limit and the next
-  # route pushed another over (A_DIN[1] 0.62 ns in round 2, A_DIN[0] 0.63 ns
-  # in round 3, which was under the limit in round 2). Every SRAM input over
-  # 0.5 ns, 16% under that limit, is therefore buffered in the same round,
-  # unless its driver is already an sg13g2_buf_8.
+  # address inputs to 0.5952 ns; the slot table's data inputs sit near it,
+  # and in sign-03 each round buffered the one input over the limit and the
+  # next route pushed another over (A_DIN[1] 0.62 ns in round 2, A_DIN[0]
+  # 0.63 ns in round 3, which was under the limit in round 2). Every SRAM
+  # input over 0.5 ns, 16% under that limit, is therefore buffered in the
+  # same round, unless its driver is already an sg13g2_buf_8. This alone
+  # does not make the rounds converge: a guide round with it on sign-03's
+  # route still left A_DIN[2] at 0.80 ns, under 0.5 ns before that route
+  # (runs/sign-03.rst).
   set near 0
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
                  -filter "direction == input"] {

@@ -94,9 +94,10 @@ net, read from the rounds' func reports:
 - round 3: the same SRAM's ``A_DIN[0]`` at 0.63 ns, a net that was inside
   its limit in round 2's report.
 
-Cause, as read: the slot table's data inputs sit close to the SRAM
-liberty's 0.5952 ns limit, and each round's full route moves their
-slews by a few percent, so a net the round did not touch tips over. The
+Cause, as first read from the three rounds: the slot table's data inputs
+sit close to the SRAM liberty's 0.5952 ns limit, and each round's full
+route moves their slews, so a net the round did not touch tips over (the
+guide round below shows the move can be far more than a few percent). The
 ECO's limit buffers take only the pins that are over their limit on the
 round's extraction (``limit_buffers`` in flow/eco_edits.tcl), with no
 margin, so the stage chases one net per round. After the run
@@ -114,8 +115,33 @@ extraction, it takes six such inputs with the one over its limit::
    eco: 6 SRAM inputs over 0.5 ns taken with them
    eco: 7 nets over their slew or capacitance limit buffered
 
-(A_BIST_EN's own limit is 1 ns.) No route has been run with it, so
-whether the ECO now converges is not known.
+(A_BIST_EN's own limit is 1 ns.)
+
+A guide round with it (not part of any signing run): ``flow/eco_rounds.sh``
+of de91e74 with ``ECO_ROUNDS=1`` and eight threads on sign-03's
+``5_route_base.odb`` and ``5_route.sdc``, work folder of its own, 02:03:51
+to 02:56:18. Round 1 took six SRAM inputs over 0.5 ns with the fifteen
+nets over their limits (21 buffered; the slot table's A_DIN[1], round 2's
+miss in sign-03, among them at 0.526 ns) and ended with::
+
+   eco-check func setup -0.087 hold 0.083 rules 1
+   eco-check capture setup 1.355 hold 0.039 rules 1
+   eco-check shift setup 1.354 hold 0.077 rules 1
+
+The one rule left is again a slot table data input: A_DIN[2] at 0.80 ns
+against 0.5952, a net that was under 0.5 ns before the round (it was not
+taken). Read on that round's database with its slow extraction: the slot
+table's A_DIN[0] to [7] nets each have three loads; the four taken by a
+limit buffer now show 0.18 to 0.26 ns behind an sg13g2_buf_8, while
+A_DIN[2] (0.80 ns) and A_DIN[0] (0.53 ns) are still driven by the
+sg13g2_buf_2 that placement repair put 100 to 150 um from the macro. So
+the jump is not a few percent: A_DIN[2] went from under 0.5 to 0.80 ns in
+one route, which reads as a detour of that net near the slot table after
+the new buffers took their tracks. The margin alone does not make the
+ECO converge. What the reading points at instead, not yet made: give
+every data input of the slot table a strong driver before the first
+route (all eight sg13g2_buf_2, not only those over a threshold), and look
+at the routing congestion at the slot table's pin edge.
 
 Egress outputs on the routed round-3 database (a probe, not sign-off):
 ``flow/sta_load.tcl`` with func.sdc alone (flow.sdc false-paths the
