@@ -434,7 +434,9 @@ The records:
   make stopped after three ECO rounds, each leaving one slew miss on a
   different net (the slot table SRAM's data inputs near their 0.5952 ns
   limit), so no verdict; on the round-3 database eg2_data[1] is +0.15 ns
-  (probe, func.sdc, extracted), eg3_data[3] +0.03 ns.
+  (probe, func.sdc, extracted), eg3_data[3] +0.03 ns. A guide ECO round
+  after it, with every SRAM input over 0.5 ns buffered, still left one
+  slot table input over its limit (A_DIN[2], 0.80 ns).
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
   sign-02, committed unchanged; a later run's record check compares with
   them.
