@@ -18,6 +18,7 @@ egress_gated_lines
 test_input_delays
 link_reset_clock_delay
 spi_miso_clock_tap
+sram_input_buffers
 detailed_placement
 check_placement
 

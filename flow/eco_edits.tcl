@@ -370,6 +370,65 @@ proc limit_buffers { } {
   puts "eco: $buffered nets over their slew or capacitance limit buffered"
 }
 
+# SRAM inputs behind long or slow nets. The kit's SRAM liberty limits the
+# data, address and control inputs to 0.5952 ns of slew. On sign-03's first
+# route these nets came out at up to 2.8 times their slew on placement
+# estimates (slot table A_DIN[3] 0.250 ns estimated, 0.704 ns extracted; its
+# A_BIST_EN 0.493 and 0.959 ns), so the ECO found one or two over the limit
+# after every route and each round's route pushed another over
+# (runs/sign-03.rst). Before the first route, each SRAM input that is not
+# a clock, whose driver is not already an sg13g2_buf_8 or sg13g2_buf_16 and
+# that either sits more than 250 um from its driver or has more than
+# 0.35 ns of slew on placement estimates gets an sg13g2_buf_4 at the pin,
+# driving that pin alone; the long net then ends at a cell input, whose
+# limit is 2.5 ns. Run in cts_test.tcl on sign-03's 4_cts_tree.odb, this
+# took 387 inputs, among them all twelve that sign-03's first route put over
+# 0.5 ns; after detailed placement each new buffer sat within 50 um of its
+# pin and gave it 0.06 to 0.08 ns on placement estimates (not routed).
+proc sram_input_buffers { } {
+  estimate_parasitics -placement
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+                 -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { [llength $net] != 1 } {
+      continue
+    }
+    if { [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" || [string match */A_CLK [get_full_name $pin]] } {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      continue
+    }
+    set ref [get_property [$drivers instance] ref_name]
+    if { [lsearch -exact {sg13g2_buf_8 sg13g2_buf_16} $ref] >= 0 || [string match sg13g2_tie* $ref] \
+           || [string match sg13g2_IOPad* $ref] } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" } {
+      error "eco: no slew at [get_full_name $pin]"
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lassign [[sta::sta_to_db_pin $drivers] getAvgXY] ok dx dy
+    if { !$ok } {
+      error "eco: no location for [get_full_name $drivers]"
+    }
+    set distance [ord::dbu_to_microns [expr { abs([$box xMin] - $dx) + abs([$box yMin] - $dy) }]]
+    if { $distance > 250 || $slew > 0.35 } {
+      lappend pins [list $pin [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  foreach item $pins {
+    lassign $item pin x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_sram_in -net_name eco_sram_in_net
+  }
+  puts "eco: [llength $pins] SRAM inputs buffered at the pin"
+}
+
 # spi_miso. The master samples it 40 ns after the falling edge on which the
 # miso register launches it (Interface specification, SPI), and through the
 # 30 mA pad into 10 pF route-05 missed that by 0.049 ns at the slow corner,
