@@ -14,12 +14,10 @@ The last column gives what covers each finding now. A bench run is named
 by its plusargs, a check of the sign-off command by its name, one of the
 project's own checks by its make target, and a flow run by its record.
 Every bench run passes on the RTL and, in the gatesim check, on the
-synthesized and final netlists (sign-02). The sign-off figures are from
-the signing run sign-02 unless a row names sign-01, the earlier signing
-run on the same netlist; in sign-02 the slack check is open on the
-eg2_data[1] output (-0.088 ns at the slow corner, 1 of 21 egress
-endpoints; see DR-10), and the own checks ran in the same run on the same
-layout.
+synthesized and final netlists (sign-04). The sign-off figures are from
+the signing run sign-04, whose verdict is SIGNOFF PASS, unless a row names
+sign-01 or sign-02, earlier signing runs on the same netlist; the own
+checks ran in the same run on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +43,7 @@ layout.
        clocks 100 ppm faster than clk_link after a backlog of two slices per
        output, every slice delivered whole with one idle cycle between
        slices (100.00% of offered bytes, the bench_throughput_pct goal of
-       sign-02). +test=credit, a pause of (N - 2) x 10.8 us on output 1
+       sign-04). +test=credit, a pause of (N - 2) x 10.8 us on output 1
        and then one of N - 2 slice times of 64-byte fragments on all four
        outputs, both with no drop, and a pause without end whose drops are
        counted.
@@ -70,7 +68,7 @@ layout.
      - +test=spi, eight rewrites of TIMEOUT (0x00FF, 0x0100, 0x007E,
        0x0081) and of CONTROL during 20 full-rate slices, with no slice
        timed out. Sign-off crossings check, in which the configuration copy
-       is a qualified crossing (sign-02).
+       is a qualified crossing (sign-04).
    * - DR-04
      - With 4 credits on output 0 and 2 on the others, most-credit mode
        sent every new slice to output 0 until its descriptors were full,
@@ -155,13 +153,11 @@ layout.
        slow.
      - Sign-off slack check, func mode, egress ports against their
        forwarded clocks at the slow and fast corners on the extracted
-       layout. Met on 20 of 21 endpoints in sign-02; eg2_data[1] misses by
-       0.088 ns at the slow corner (eg3_frame missed by 0.099 ns in
-       sign-01 and meets in sign-02). sign-03, with a shorter second
-       delay stage on four lines, stopped in the ECO with no verdict; a
-       probe on its round-3 database gives eg2_data[1] +0.15 ns and
-       eg3_data[3] +0.03 ns at the slow corner, every egress hold
-       +0.19 ns or more at the fast one (runs/sign-03.rst, not sign-off).
+       layout. Met on 21 of 21 endpoints in sign-04, with a shorter
+       second delay stage on four lines: worst setup +0.028 ns
+       (eg3_data[3], slow corner), worst output hold +0.183 ns (eg2_frame,
+       fast corner). eg3_frame missed by 0.099 ns in sign-01 and
+       eg2_data[1] by 0.088 ns in sign-02.
    * - DR-11
      - The IR limit was checked on the lower power. BIST draws about 85 mW
        against about 27 mW at full rate, so 1.6% at the workload would be
@@ -170,10 +166,10 @@ layout.
      - Sign-off's power workload is the BIST run held to 1.6%, and the
        project's script checks the full-rate workload at 1.25 times.
      - Sign-off power and ir checks on the +test=bist workload, 0.31%
-       against 1.6% at 122.47 mW (sign-02). The own check make
+       against 1.6% at 122.46 mW (sign-04). The own check make
        ir-workload takes the switching activity of the bench's
        +test=workload run on the final netlist at 1.25 times against 2% per
-       rail and gives 1.10% on VDD and 0.74% on VSS at 68.10 mW (sign-02).
+       rail and gives 1.08% on VDD and 0.73% on VSS at 68.09 mW (sign-04).
    * - DR-12
      - The centres of the macro channels were 219 um from the nearest row
        outside them, beyond the 200 um reach of a spare cell group.
@@ -183,8 +179,8 @@ layout.
      - flow/spares.tcl places the groups after global placement. The own
        check make spare-distance fails on a core point over 200 um from a
        group, a channel with fewer than three groups or groups over 260 um
-       apart. In sign-02 it gives 170.1 um, at least 10 groups per channel
-       and 161.2 um.
+       apart. In sign-04 it gives 170.2 um, at least 10 groups per channel
+       and 163.3 um.
    * - DR-13
      - Hold on A_DIN and A_BM is about 1 ns at the slow corner against a
        register clock-to-output of about 0.44 ns, over about 1,160 pins, so
@@ -193,10 +189,10 @@ layout.
      - Macro clock pins on an early branch about 0.7 ns ahead of their
        registers, which also raises the read slack to about 2 ns.
      - Sign-off slack check, hold in the func and mbist modes at the slow
-       and fast corners, the macro pins included, met in sign-02 (worst
-       hold +0.068 ns over all modes). The clock report of make clocks
-       gives the SRAM clock lead over the read registers, 0.565 to 0.804 ns
-       in sign-02, inside the 0.7 +/- 0.15 ns of the target (0.508 to
+       and fast corners, the macro pins included, met in sign-04 (worst
+       hold +0.097 ns over all modes). The clock report of make clocks
+       gives the SRAM clock lead over the read registers, 0.531 to 0.802 ns
+       in sign-04, inside the 0.7 +/- 0.15 ns of the target (0.508 to
        0.788 ns in sign-01). cts-00 records the early branch.
    * - DR-14
      - 9,500 scan flip-flops take about 0.6 mm2, so a 1,750 um core at 52%
@@ -206,11 +202,11 @@ layout.
        2,540 um for the cell estimate) and fixed at RTL freeze.
      - trial-synthesis, at N = 4, 6 and 8 (2,534 um at N = 4). The die is
        fixed at 2,580 um, and the sign-off goals check holds it to
-       6,656,400 um2 (sign-02). make check-floorplan, in make ci, keeps
+       6,656,400 um2 (sign-04). make check-floorplan, in make ci, keeps
        the placed utilization within 5 points of 52%, and the own check
        make utilization holds the floorplan to 52% within 1 point (51.93%
-       in sign-02). The sign-off size check counts 38,375 logic cells
-       (sign-02).
+       in sign-04). The sign-off size check counts 38,375 logic cells
+       (sign-04).
    * - DR-15
      - A maximum-length fragment whose head was accepted just before its
        slice timed out kept arriving afterwards. Its later words were

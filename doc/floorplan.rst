@@ -357,7 +357,11 @@ its second to the second's place, so that the register drives the long
 wire (runs/egress-00.rst). In sign-02 clk_link port skew was 0.496 ns and
 the egress output setup -0.088 ns, on eg2_data[1] alone (eg3_frame
 +0.386 ns): that output is one of the four whose path has a gate and a
-buffer between the delay line and the scan-out multiplexer.
+buffer between the delay line and the scan-out multiplexer. sign-04,
+with a shorter second delay stage on those four lines
+(``egress_gated_lines``, runs/egress-01.rst), meets every egress output
+(worst setup +0.028 ns on eg3_data[3], worst output hold +0.183 ns at the
+fast corner) and gives clk_link port skew 0.433 ns.
 
 The tree builder gave the root buffer of output 2's FIFO data clock 16
 loads, whatever its cluster size, against the Liberty fanout limit of 8
@@ -506,36 +510,41 @@ targets stay open.
 
 The final layouts give the figures below (``flow/clock_report.tcl`` on
 ``6_final.odb``, slow corner, extracted). route-06 had the tree of the
-stock settings; eco-01, sign-01 and sign-02 have the balanced tree, and
-sign-01 and sign-02 also the egress leaf balancing and the fanout split
-above.
+stock settings; eco-01 and the signing runs have the balanced tree, and
+sign-01, sign-02 and sign-04 also the egress leaf balancing and the
+fanout split above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 16 16 16 16 16
 
    * - Sinks
      - route-06 (ns)
      - eco-01 (ns)
      - sign-01 (ns)
      - sign-02 (ns)
+     - sign-04 (ns)
    * - clk_core registers
      - 3.04 to 4.44, skew 1.40
      - 2.77 to 4.17, skew 1.40
      - 2.71 to 4.07, skew 1.37
      - 2.78 to 4.18, skew 1.40
+     - 2.76 to 4.16, skew 1.39
    * - clk_link registers
      - 1.68 to 3.70, skew 2.02
      - skew 1.24
      - 3.02 to 4.14, skew 1.11
      - 3.02 to 4.10, skew 1.08
+     - 2.98 to 4.13, skew 1.15
    * - in0_clk to in3_clk registers, skew
      - --
      - 0.30, 0.41, 0.31, 0.42
      - 0.30, 0.40, 0.31, 0.41
      - 0.29, 0.40, 0.31, 0.41
+     - 0.30, 0.41, 0.31, 0.42
    * - spi_sclk registers, skew
      - --
+     - 0.35
      - 0.35
      - 0.35
      - 0.35
@@ -544,10 +553,11 @@ above.
      - 0.56 to 0.81
      - 0.51 to 0.79
      - 0.57 to 0.80
+     - 0.53 to 0.80
 
-In sign-02 in0_clk and the SRAM lead meet their targets. The clk_core and
-clk_link skew and insertion and the skew of the other local trees stand
-in signoff/pending with the sign-02 figures. Read branch by branch on
+In sign-02 and sign-04 in0_clk and the SRAM lead meet their targets. The
+clk_core and clk_link skew and insertion and the skew of the other local
+trees stand in signoff/pending with the sign-04 figures. Read branch by branch on
 sign-02's final database (``flow/clock_branches.tcl``, runs/sign-02.rst),
 clk_core's skew comes from the gated branches: the tree builder brings
 each clock gate's input to the arrival of the free registers, and the gate

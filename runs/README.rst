@@ -331,6 +331,15 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - one slew miss (A_DIN[0], 0.63 against 0.5952 ns); no final database
      - --
+   * - sign-04
+     - 3ae8ba2, clean clone, ``make signoff``
+     - every stage to GDS, sign-off and own checks; SIGNOFF PASS
+     - +0.028 (eg3_data[3] output); register-to-register +0.194, ECO +0.194
+     - see record
+     - +0.097 (met in every mode)
+     - 0
+     - 0 router violations, DRC clean, density included
+     - 1.251 (sign-off figure)
 
 The records:
 
@@ -354,7 +363,7 @@ The records:
   a time; its figures use placement parasitics, and a later note gives the
   global-route ones (clk_core -0.37 ns).
 - ``route-00.rst``: detailed routing to zero violations, antenna repair,
-  seal ring and metal fill. ``layout.png`` is this layout.
+  seal ring and metal fill.
 - ``signoff-00.rst``: the first full sign-off of the GDS, the project's own
   checks on it, and what the misses call for.
 - ``route-01.rst``: the die fixed at 2,580 um, the flow's estimates with the
@@ -437,8 +446,18 @@ The records:
   (probe, func.sdc, extracted), eg3_data[3] +0.03 ns. A guide ECO round
   after it, with every SRAM input over 0.5 ns buffered, still left one
   slot table input over its limit (A_DIN[2], 0.80 ns).
+- ``sign-04.rst``: ``make signoff`` from a clean checkout of 3ae8ba2,
+  with an sg13g2_buf_4 at the SRAM inputs behind long or slow nets before
+  the first route; SIGNOFF PASS, 28 checks pass, every project check
+  passes, 4:16:03 in all; the first route left no SRAM input over 0.5 ns
+  (``sram-inputs.tcl``), and the ECO met in its third round; the clock
+  skew and insertion targets stay open in signoff/pending. ``layout.png``
+  is this run's routed layout.
+- ``sram-inputs.tcl``: slew, driver and driver distance of every SRAM
+  input, on placement estimates or on an extraction; read for sign-03 and
+  sign-04.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
-  sign-02, committed unchanged; a later run's record check compares with
+  sign-04, committed unchanged; a later run's record check compares with
   them.
 - ``rebuild-00.rst``: ``make signoff`` from a clean checkout, which
   repeated the working runs exactly up to the ECO, where it was stopped.
