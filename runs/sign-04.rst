@@ -261,6 +261,26 @@ Before and after
 The layout picture, runs/layout.png, is of this run's ``6_final.odb``
 (``flow/layout_png.py``, one thread, after the run's GDS).
 
-Not run on this layout: the hand-off views (``make views``) and the BIST
-of the nine SRAMs on the final netlist (``make mbist-final``); release
-1.0 stays the layout of sign-01.
+Views and BIST on the final netlist
+-----------------------------------
+
+After ``make signoff`` ended, in the run's folder and on its results,
+side by side at four threads each, from about 07:42 (views ended at
+07:45:59, mbist-final at 07:55:31)::
+
+   make views THREADS=4
+   make mbist-final THREADS=4
+
+``make views`` built the 14 hand-off views from sign-off's final netlist,
+parasitics and GDS and read each back (``views_manifest: sign-off PASS
+judged 6_final.odb, 6_final.gds``; the GDS 2580 um square with seal ring
+and fill, the LEF with 66 pins, the power netlist with 61,800 instances,
+the slow, typical and fast Liberty views with 132 path ends each, written
+one corner a session); the pad map (80 pads) and the scan chain table (16
+chains, 10,117 flip-flops) match the integration notes, so
+``make views-chains`` was not needed. ``make mbist-final`` gave::
+
+   PASS  mbist-final: 9 of 9 macros pass, BIST_STATUS 41ff, slow-corner SDF on every timed standard cell and pad, SRAM access time from the model
+
+with the SRAMs' clock-to-output at the model's 1.0 ns, as in sign-01,
+since Icarus matches no IOPATH to their bus paths (the run's own note).
