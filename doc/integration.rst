@@ -642,9 +642,10 @@ these views, together with the pad map above.
 Open items
 ==========
 
-Release 1.0 is not signed off. The hand-off views are those of the signing
-run sign-01, whose sign-off judged the same database and GDS. Its one
-design miss and the figures that integration depends on are listed below.
+Release 1.1 is signed off. The hand-off views are those of the signing
+run sign-04, whose sign-off judged the same database and GDS and gave
+SIGNOFF PASS, as did the release run on its results. No design miss is
+open; the figures that integration depends on are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -653,25 +654,25 @@ design miss and the figures that integration depends on are listed below.
    * - Item
      - Figure
      - Record
-   * - eg3_frame output setup against eg3_clk, func and mbist, slow corner
-     - -0.099 ns, 1 of 21 egress endpoints; every other egress output met
-     - sign-01
+   * - egress outputs against their forwarded clocks, func and mbist
+     - met on 21 of 21 endpoints; worst setup +0.028 ns (eg3_data[3], slow corner), worst hold +0.183 ns (eg2_frame, fast corner)
+     - sign-04
    * - clk_core and every other setup, every mode and corner
-     - met
-     - sign-01
+     - met, worst register-to-register +0.194 ns (slow corner)
+     - sign-04
    * - hold, every mode and corner
-     - met, worst +0.095 ns
-     - sign-01
+     - met, worst +0.097 ns
+     - sign-04
    * - power on the BIST run
-     - 122.45 mW
-     - sign-01
+     - 122.46 mW
+     - sign-04
    * - static drop on the BIST run
-     - 0.31%, against 1.6%
-     - sign-01
+     - 0.30%, against 1.6%
+     - sign-04
 
-At the slow corner the frame bit of egress 3 can therefore reach the pin
-up to 0.1 ns after the window of the Egress timing section, so a receiver
-that samples eg3_frame with the forwarded clock needs that much more setup
-margin on that bit. At the typical and fast corners it meets the window. The scan chain lengths and the pad map in this
-document are checked against the final database of sign-01 by ``make
-views``.
+The egress outputs meet the window of the Egress timing section at every
+corner, with 0.028 ns to spare on eg3_data[3] at the slow corner. The
+scan chain lengths and the pad map in this document are checked against
+the final database of sign-04 by ``make views``. In release 1.0 (sign-01)
+eg3_frame reached its pin up to 0.1 ns after that window at the slow
+corner.

@@ -453,6 +453,10 @@ The records:
   (``sram-inputs.tcl``), and the ECO met in its third round; the clock
   skew and insertion targets stay open in signoff/pending. ``layout.png``
   is this run's routed layout.
+- ``release-1.1.rst``: ``signoff run --release`` on sign-04's results,
+  SIGNOFF PASS with 29 checks passed, the record check included; release
+  1.1 is sign-04's layout, with its views and BIST on the final netlist
+  (in sign-04.rst).
 - ``sram-inputs.tcl``: slew, driver and driver distance of every SRAM
   input, on placement estimates or on an extraction; read for sign-03 and
   sign-04.
