@@ -20,8 +20,10 @@ export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
-# global route: diodes at the srams' edges, then the flow's repair and antenna passes
+# global route: diodes at the srams' edges, then the flow's repair and antenna
+# passes, then the egress leaves balanced again on global-route estimates
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # detailed route after decap
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl

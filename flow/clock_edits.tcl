@@ -1,6 +1,22 @@
 # Edits of the built clock tree, sourced by cts_post.tcl after the tree and
-# the forwarded-clock leaves exist, ahead of the SRAM and test-clock taps.
-# Needs ::pin_arrival and ::clock_pin from cts_post.tcl.
+# the forwarded-clock leaves exist, ahead of the SRAM and test-clock taps, and
+# by grt_post.tcl after global routing.
+
+proc ::pin_arrival { iterm } {
+  sta::find_timing
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr { [$path arrival] * 1e9 }]
+}
+
+proc ::clock_pin { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isClocked] } {
+      return $iterm
+    }
+  }
+  return ""
+}
 
 # The Liberty fanout limit of 8 binds the tree too. The tree builder gave the
 # root buffer of the second output's first-in first-out gated clock 16 loads
@@ -68,10 +84,54 @@ proc ::split_tree_fanout { block limit } {
 # and the registers keep their gating; it takes the net whose arrival at its
 # data registers comes closest to the earliest of the four. Nets already at
 # the fanout limit are passed over.
-proc ::balance_egress_leaves { block outputs limit } {
+#
+# The tree stage balances on placement estimates. Those missed the routed
+# delay of the long sg13g2_buf_8 branch to egress 3 in sign-05: the four
+# leaves stood within 0.09 ns on placement estimates, 0.48 ns apart on
+# global-route estimates and 0.59 ns apart extracted (runs/sign-05.rst), so
+# grt_post.tcl balances them again on global-route estimates, each tap tried
+# by an incremental global route of the nets that it changes.
+proc ::estimate_for_leaves { parasitics } {
+  if { $parasitics eq "placement" } {
+    estimate_parasitics -placement
+  } elseif { $parasitics eq "global_routing" } {
+    estimate_parasitics -global_routing
+  } else {
+    error "cts: no parasitics '$parasitics' for the egress leaves"
+  }
+}
+
+proc ::retap_leaf { input net parasitics } {
+  if { [$input getNet] eq $net } {
+    return
+  }
+  if { $parasitics eq "global_routing" } {
+    global_route -start_incremental
+  }
+  $input disconnect
+  $input connect $net
+  if { $parasitics eq "global_routing" } {
+    # a trial tap can leave overflow in the incremental route, which stops the
+    # stage (GRT-0116) unless allowed; grt_post.tcl reports what is left
+    global_route -end_incremental -allow_congestion
+  }
+}
+
+proc ::leaf_arrival { registers } {
+  set total 0.0
+  foreach iterm $registers {
+    set total [expr { $total + [::pin_arrival $iterm] }]
+  }
+  return [expr { $total / [llength $registers] }]
+}
+
+proc ::balance_egress_leaves { block outputs limit { parasitics placement } } {
   set leaves [dict create]
   foreach output $outputs {
     set buffer [$block findInst clkbuf_egress_$output]
+    if { $buffer eq "NULL" } {
+      error "cts: no clkbuf_egress_$output"
+    }
     set registers {}
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
       if { ![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isPad] } {
@@ -83,14 +143,7 @@ proc ::balance_egress_leaves { block outputs limit } {
     }
     dict set leaves $output [list $buffer $registers]
   }
-  proc ::leaf_arrival { registers } {
-    set total 0.0
-    foreach iterm $registers {
-      set total [expr { $total + [::pin_arrival $iterm] }]
-    }
-    return [expr { $total / [llength $registers] }]
-  }
-  estimate_parasitics -placement
+  ::estimate_for_leaves $parasitics
   set before {}
   dict for {output leaf} $leaves {
     lappend before [::leaf_arrival [lindex $leaf 1]]
@@ -118,19 +171,26 @@ proc ::balance_egress_leaves { block outputs limit } {
     }
     set best ""
     foreach net $candidates {
-      $input disconnect
-      $input connect $net
-      estimate_parasitics -placement
+      ::retap_leaf $input $net $parasitics
+      ::estimate_for_leaves $parasitics
       set arrival [::leaf_arrival $registers]
+      puts [format "cts: clknet_egress_%s from %s: %.3f ns" $output [$net getName] $arrival]
       if { $best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target) } {
         set best [list $net $arrival]
       }
     }
     lassign $best net arrival
-    $input disconnect
-    $input connect $net
-    puts [format "cts: clknet_egress_%s registers at %.3f ns (%.3f before, target %.3f), fed from %s, %d candidates" \
-      $output $arrival [lindex $before [lsearch $outputs $output]] $target [$net getName] [llength $candidates]]
+    ::retap_leaf $input $net $parasitics
+    puts [format "cts: clknet_egress_%s registers at %.3f ns (%.3f before, target %.3f, %s), fed from %s, %d candidates" \
+      $output $arrival [lindex $before [lsearch $outputs $output]] $target $parasitics [$net getName] [llength $candidates]]
   }
-  estimate_parasitics -placement
+  ::estimate_for_leaves $parasitics
+  set final {}
+  dict for {output leaf} $leaves {
+    lappend final [::leaf_arrival [lindex $leaf 1]]
+  }
+  puts [format "cts: egress leaves %s ns on %s estimates, spread %.3f ns (%.3f before)" \
+    [join [lmap value $final { format %.3f $value }] /] $parasitics \
+    [expr { [tcl::mathfunc::max {*}$final] - [tcl::mathfunc::min {*}$final] }] \
+    [expr { [tcl::mathfunc::max {*}$before] - [tcl::mathfunc::min {*}$before] }]]
 }

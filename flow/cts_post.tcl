@@ -5,22 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc ::pin_arrival { iterm } {
-  sta::find_timing
-  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr { [$path arrival] * 1e9 }]
-}
-
-proc ::clock_pin { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isClocked] } {
-      return $iterm
-    }
-  }
-  return ""
-}
+source [file join [file dirname [file normalize [info script]]] clock_edits.tcl]
 
 # tree nets from a leaf up to the clock multiplexer, each with the arrival at its driver
 # and its load count; only nets above the last clock gate can feed an ungated sram clock
@@ -47,7 +32,6 @@ proc ::tree_nets { net } {
   return $chain
 }
 
-source [file join [file dirname [file normalize [info script]]] clock_edits.tcl]
 ::split_tree_fanout $block 8
 
 # sram clock pins on an early branch: each macro gets its own buffer, fed from the tree

@@ -33,7 +33,7 @@ STAGE_INPUTS_cts = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_
   $(FLOW_DIR)/cts_post.tcl $(addprefix $(FLOW_DIR)/, clock_edits.tcl cts_test.tcl eco_lib.tcl eco_edits.tcl set_rc.tcl \
   fastroute.tcl sdc/capture.sdc) $(EGRESS_CHECK_INPUTS)
 STAGE_INPUTS_grt = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/fastroute.tcl \
-  $(wildcard $(FLOW_DIR)/grt_*.tcl) $(EGRESS_CHECK_INPUTS)
+  $(FLOW_DIR)/clock_edits.tcl $(wildcard $(FLOW_DIR)/grt_*.tcl) $(EGRESS_CHECK_INPUTS)
 STAGE_INPUTS_route = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/route_*.tcl)
 STAGE_INPUTS_eco = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_DIR)/, eco_lib.tcl eco_edits.tcl \
   eco_timing.tcl eco_test.tcl eco_report.tcl eco_rounds.sh set_rc.tcl fastroute.tcl sdc/flow.sdc \
