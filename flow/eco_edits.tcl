@@ -552,3 +552,55 @@ proc spi_miso_clock_tap { } {
   $input connect $root
   puts "eco: miso clock inverter [get_full_name $inverter] moved to [$root getName]"
 }
+
+# Hold recovery. The tree stage, the test-mode session and the ECO repair hold
+# on estimates and with margins, and on the routed layout many of their cells
+# are no longer needed: on sign-05's final layout, 1,069 of its 3,363 hold
+# cells had hold slack to spare over their own delay, and over the repairs'
+# margins, in the functional and test modes at both corners
+# (runs/hold-recovery.rst). hold_recovery.py chooses them from the extraction
+# of the route (hold_slack.tcl); each goes, its loads joining its driver's
+# net, ahead of the round's repair, which puts back what the new wires need.
+proc remove_hold_cells { file } {
+  set block [ord::get_db_block]
+  set in [open $file]
+  set names [split [string trim [read $in]] "\n"]
+  close $in
+  set removed 0
+  foreach name $names {
+    if { $name eq "" } {
+      continue
+    }
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || ![string match hold* $name] } {
+      error "eco: hold cell $name is not in the database"
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if { $input eq "NULL" || $output eq "NULL" } {
+      error "eco: hold cell $name is not connected"
+    }
+    # the driver's routed wire still ends on the removed cell's pin, and the
+    # next session's extraction then stopped in write_spef (a segmentation
+    # fault in writeITermNode); the joined net is routed again in this round
+    # and counts as unrouted until then, as the round's new nets do
+    $input destroyParasitics
+    if { [$input getWire] ne "NULL" } {
+      odb::dbWire_destroy [$input getWire]
+    }
+    foreach iterm [$output getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    foreach bterm [$output getBTerms] {
+      $bterm disconnect
+      $bterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "eco: $removed hold cells removed by the hold recovery"
+}

@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: eco_rounds.sh ROUTED.odb OUT.odb
-# environment: ECO_ROUNDS, ECO_SDC, ECO_WORK, ECO_THREADS, FLOW_DIR, PLATFORM_DIR
+# environment: ECO_ROUNDS, ECO_SDC, ECO_WORK, ECO_THREADS, FLOW_DIR, PLATFORM_DIR,
+# ECO_HOLD_RECOVERY (0, the default, or 1)
 set -euo pipefail
 input=$1
 output=$2
@@ -18,11 +19,40 @@ run() {
   grep "^eco:\|^worst slack\|^tns" "$log" || true
 }
 
+# hold recovery ahead of round 1: the extraction of the route, each hold
+# cell's slack and delay in the functional and test modes at each corner
+# (hold_slack.tcl, one mode and corner a session), and the cells that can go
+# (hold_recovery.py); only with ECO_HOLD_RECOVERY=1 (flow.mk)
+hold_recovery() {
+  local odb=$1 prefix=$2
+  run hold_slack.tcl "$prefix.extract.log" ECO_IN="$odb" HOLD_EXTRACT=1 HOLD_SPEF_PREFIX="$prefix"
+  local threads=$(( ECO_THREADS > 4 ? ECO_THREADS / 4 : 1 )) pids=() mode corner
+  for mode in func test; do
+    for corner in slow fast; do
+      env ECO_IN="$odb" HOLD_MODE=$mode HOLD_CORNER=$corner HOLD_SPEF_PREFIX="$prefix" \
+        HOLD_OUT="$prefix.$mode.$corner.tsv" ECO_THREADS=$threads \
+        openroad -no_init -exit "$FLOW_DIR/hold_slack.tcl" > "$prefix.$mode.$corner.log" 2>&1 &
+      pids+=($!)
+    done
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || { echo "eco: a hold-slack session failed, see $prefix.*.log" >&2; exit 1; }
+  done
+  grep -h "^hold-slack:" "$prefix".*.log
+  python3 "$FLOW_DIR/hold_recovery.py" "$prefix.remove" "$prefix.func.slow.tsv" \
+    "$prefix.func.fast.tsv" "$prefix.test.slow.tsv" "$prefix.test.fast.tsv"
+}
+
 for round in $(seq 1 "$ECO_ROUNDS"); do
   tag=round$round
   echo "eco: round $round from $input at $(date +%T)"
+  recovery=()
+  if [ "$round" -eq 1 ] && [ "${ECO_HOLD_RECOVERY:-0}" = 1 ]; then
+    hold_recovery "$input" "$work/${tag}_hold"
+    recovery=(ECO_HOLD_REMOVE="$work/${tag}_hold.remove")
+  fi
   run eco_timing.tcl "$work/$tag.timing.log" ECO_IN="$input" ECO_OUT="$work/$tag.place.odb" \
-    ECO_CHANGED="$work/$tag.changed" ECO_TAG=$tag
+    ECO_CHANGED="$work/$tag.changed" ECO_TAG=$tag "${recovery[@]}"
   run eco_test.tcl "$work/$tag.test.log" ECO_IN="$work/$tag.place.odb" ECO_OUT="$work/$tag.odb" \
     ECO_CHANGED="$work/$tag.changed" ECO_TAG=$tag
 

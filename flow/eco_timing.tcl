@@ -28,6 +28,13 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+
+# round 1: the hold cells that the routed layout no longer needs go first
+# (remove_hold_cells, chosen by hold_recovery.py in eco_rounds.sh)
+if { [info exists ::env(ECO_HOLD_REMOVE)] && $::env(ECO_HOLD_REMOVE) ne "" } {
+  remove_hold_cells $::env(ECO_HOLD_REMOVE)
+  report "$::env(ECO_TAG), after hold recovery (joined nets without their new wire)"
+}
 set places_routed [cell_places $block]
 
 clock_pin_buffers

@@ -36,7 +36,7 @@ STAGE_INPUTS_grt = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(FLOW_DIR)/fast
   $(FLOW_DIR)/clock_edits.tcl $(wildcard $(FLOW_DIR)/grt_*.tcl) $(EGRESS_CHECK_INPUTS)
 STAGE_INPUTS_route = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/route_*.tcl)
 STAGE_INPUTS_eco = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_DIR)/, eco_lib.tcl eco_edits.tcl \
-  eco_timing.tcl eco_test.tcl eco_report.tcl eco_rounds.sh set_rc.tcl fastroute.tcl sdc/flow.sdc \
+  eco_timing.tcl eco_test.tcl eco_report.tcl eco_rounds.sh hold_slack.tcl hold_recovery.py set_rc.tcl fastroute.tcl sdc/flow.sdc \
   sdc/func_scan.sdc sdc/capture.sdc sdc/shift.sdc) $(EGRESS_CHECK_INPUTS)
 STAGE_INPUTS_final = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/final_*.tcl) \
   $(wildcard $(FLOW_DIR)/gds_*.py)
@@ -111,12 +111,16 @@ $(FLOW_RESULTS)/5_route_base.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 # it is met, at most three (sign-00 met timing after two, with eight slew and
 # capacitance misses left). The flow's final steps then read the result as 5_route.odb
 ECO_ROUNDS = 3
+# hold recovery ahead of round 1 (eco_rounds.sh, runs/hold-recovery.rst): off
+# until a signing run has carried it; make ECO_HOLD_RECOVERY=1 turns it on
+ECO_HOLD_RECOVERY = 0
 ECO_ENV = ECO_THREADS=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) ECO_WORK=$(FLOW_WORK)/eco \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 ECO_FUNC_SDC = $(FLOW_RESULTS)/5_route.sdc
 
 $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route_base.odb $(FLOW_STAMPS)/eco.sum
-	ECO_SDC=$(ECO_FUNC_SDC) ECO_ROUNDS=$(ECO_ROUNDS) $(ECO_ENV) $(FLOW_DIR)/eco_rounds.sh $< $@
+	ECO_SDC=$(ECO_FUNC_SDC) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_RECOVERY=$(ECO_HOLD_RECOVERY) \
+	  $(ECO_ENV) $(FLOW_DIR)/eco_rounds.sh $< $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 # timing of the routed ECO database in each mode on its own extraction, four
