@@ -194,7 +194,8 @@ checks ran in the same run on the same layout.
        gives the SRAM clock lead over the read registers, 0.531 to 0.802 ns
        in sign-04, eight of nine inside the 0.7 +/- 0.15 ns of the target
        and the slot table 0.019 ns under it (0.508 to 0.788 ns in
-       sign-01, 0.613 to 0.956 ns in sign-05 with the sg13g2_buf_8 tree).
+       sign-01, 0.613 to 0.956 ns in sign-05 and 0.623 to 0.945 ns in
+       sign-06 with the sg13g2_buf_8 tree).
        cts-00 records the early branch.
    * - DR-14
      - 9,500 scan flip-flops take about 0.6 mm2, so a 1,750 um core at 52%

@@ -348,7 +348,9 @@ the tree at the same point, and a full leaf never has to take the pad. The
 four leaves hang at different depths of the clk_link tree, so each leaf
 buffer may then move up its own branch, through tree buffers only, to the
 net that brings its registers nearest the earliest of the four (on
-placement estimates at the slow corner). The test session puts no
+placement estimates at the slow corner), and after global routing again,
+on global-route estimates, with each tap tried by an incremental global
+route (flow/grt_post.tcl). The test session puts no
 clock-pin buffer on these registers, since a buffer on the registers alone
 would put the data behind the pad's clock. In signoff-05, with an
 sg13g2_buf_8 at each leaf, fixed feeds and such buffers on egress 3,
@@ -372,7 +374,12 @@ the pad, so the edits now also move each egress pad's driver to the
 core's edge beside the pad and each second stage beside its load when
 they stand over 100 um apart (runs/egress-02.rst). In sign-05 the worst
 egress setup was +0.109 ns (eg2_data[0]), but clk_link port skew rose to
-0.648 ns with the sg13g2_buf_8 tree (runs/sign-05.rst).
+0.648 ns with the sg13g2_buf_8 tree (runs/sign-05.rst): the placement
+estimates had the four leaves within 0.10 ns, where the routed branch to
+egress 3 came 0.33 to 0.59 ns late. The balancing after global routing
+took their spread from 0.484 to 0.143 ns on global-route estimates, and
+sign-06 gives 0.28 ns on the extraction, clk_link port skew 0.369 ns and
+worst egress setup +0.148 ns (runs/sign-06.rst).
 
 The tree builder gave the root buffer of output 2's FIFO data clock 16
 loads, whatever its cluster size, against the Liberty fanout limit of 8
@@ -527,7 +534,7 @@ fanout split above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 14 14 14 14 14
+   :widths: 16 12 12 12 12 12 12 12
 
    * - Sinks
      - route-06 (ns)
@@ -536,6 +543,7 @@ fanout split above.
      - sign-02 (ns)
      - sign-04 (ns)
      - sign-05 (ns)
+     - sign-06 (ns)
    * - clk_core registers
      - 3.04 to 4.44, skew 1.40
      - 2.77 to 4.17, skew 1.40
@@ -543,6 +551,7 @@ fanout split above.
      - 2.78 to 4.18, skew 1.40
      - 2.76 to 4.16, skew 1.39
      - 2.89 to 4.64, skew 1.75
+     - 2.91 to 4.62, skew 1.71
    * - clk_link registers
      - 1.68 to 3.70, skew 2.02
      - skew 1.24
@@ -550,6 +559,7 @@ fanout split above.
      - 3.02 to 4.10, skew 1.08
      - 2.98 to 4.13, skew 1.15
      - 3.03 to 4.28, skew 1.25
+     - 3.04 to 4.30, skew 1.26
    * - in0_clk to in3_clk registers, skew
      - --
      - 0.30, 0.41, 0.31, 0.42
@@ -557,12 +567,14 @@ fanout split above.
      - 0.29, 0.40, 0.31, 0.41
      - 0.30, 0.41, 0.31, 0.42
      - 0.28, 0.38, 0.26, 0.38
+     - 0.27, 0.39, 0.26, 0.39
    * - spi_sclk registers, skew
      - --
      - 0.35
      - 0.35
      - 0.35
      - 0.35
+     - 0.34
      - 0.34
    * - SRAM lead
      - 0.50 to 0.86
@@ -571,18 +583,21 @@ fanout split above.
      - 0.57 to 0.80
      - 0.53 to 0.80
      - 0.61 to 0.96
+     - 0.62 to 0.95
 
-sign-05 has the tree of sg13g2_buf_4 and sg13g2_buf_8; the others have
-sg13g2_buf_16 repeaters. In sign-02 in0_clk and the SRAM lead meet their
+sign-05 and sign-06 have the tree of sg13g2_buf_4 and sg13g2_buf_8; the
+others have sg13g2_buf_16 repeaters. In sign-02 in0_clk and the SRAM lead meet their
 targets, and in sign-04 in0_clk and eight of the nine leads (the slot
 table's, 0.531 ns, is 0.019 ns under its window). The sg13g2_buf_8 tree
 of sign-05 costs 0.35 ns more clk_core skew on the final layout, puts
 output 0 bank 0's lead at 0.956 ns, and brings egress 3's leaf 0.33 to
 0.59 ns after the other three, where the tree stage's placement estimates
 had them within 0.10 ns, so sign-off's clk_link port skew fails at
-0.648 ns (runs/sign-05.rst). The clk_core and clk_link skew and insertion,
-the skew of in1_clk and in3_clk, the SRAM lead and that port skew stand in
-signoff/pending with the sign-05 figures. Read branch by branch on
+0.648 ns (runs/sign-05.rst). sign-06, with the egress leaves balanced
+again after global routing, passes it at 0.369 ns and keeps the rest of
+sign-05's tree (runs/sign-06.rst). The clk_core and clk_link skew and
+insertion, the skew of in1_clk and in3_clk and the SRAM lead stand in
+signoff/pending with the sign-06 figures. Read branch by branch on
 sign-02's final database (``flow/clock_branches.tcl``, runs/sign-02.rst),
 clk_core's skew comes from the gated branches: the tree builder brings
 each clock gate's input to the arrival of the free registers, and the gate

@@ -646,7 +646,10 @@ Release 1.1 is signed off. The hand-off views are those of the signing
 run sign-04, whose sign-off judged the same database and GDS and gave
 SIGNOFF PASS, as did the release run on its results. No later layout is
 released: the signing run of the lower-power clock tree, sign-05, failed
-sign-off on clk_link port skew (0.648 ns against 0.5, runs/sign-05.rst). No design miss is
+sign-off on clk_link port skew (0.648 ns against 0.5, runs/sign-05.rst),
+and its successor sign-06 (78dfc2e) passes sign-off but has more hold
+cells, more clock skew and a worse SRAM lead than release 1.1, so it is
+not released and no views were built from it (runs/sign-06.rst). No design miss is
 open; the figures that integration depends on are listed below.
 
 .. list-table::

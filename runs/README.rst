@@ -367,6 +367,24 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - 0 router violations, DRC clean, density included
      - 1.175 (sign-off figure)
+   * - sign-06
+     - 78dfc2e, clean clone, ``make signoff THREADS=14``
+     - every stage to GDS, sign-off and own checks; SIGNOFF PASS, not released (more hold cells and skew than release 1.1)
+     - +0.147 (register to register); egress +0.148 (eg2_data[0]), ECO +0.147
+     - see record
+     - +0.093 (met in every mode)
+     - 0
+     - 0 router violations, DRC clean, density included
+     - 1.174 (sign-off figure)
+   * - hold-recovery
+     - 9985ef9 flow on sign-05's route (d9a9e16)
+     - hold cells that the route no longer needs removed ahead of one ECO round
+     - -0.235 after the round (sign-05 after its round 1: -0.037)
+     - --
+     - +0.020 (capture), 2,665 hold cells against 3,277
+     - --
+     - 0 router violations
+     - --
 
 The records:
 
@@ -502,12 +520,24 @@ The records:
   tree), so no release 1.2. ``sign-05.png`` is its routed layout.
 - ``egress-leaves.tcl``: clock arrival at each egress group's registers
   on a stage's parasitics; read on sign-04 and sign-05 (in sign-05.rst).
+- ``sign-06.rst``: ``make signoff THREADS=14`` from a clean checkout of
+  78dfc2e, sign-05's flow with the egress leaves balanced again after
+  global routing; SIGNOFF PASS with every project check, clk_link port
+  skew 0.369 ns, core power at the full-rate workload 41.32 mW against
+  54.47, worst egress setup +0.148 ns; more hold cells (3,350 against
+  3,023) and clock skew than release 1.1, so not released and no release
+  1.2. ``sign-06.png`` is its routed layout.
+- ``hold-recovery.rst``: hold cells with slack to spare over their own
+  delay on a routed layout (1,069 of 3,363 in sign-05's), and one ECO
+  round that removes them first (``flow/hold_slack.tcl``,
+  ``flow/hold_recovery.py``), on sign-05's route; off in the flow until a
+  signing run carries it.
 - ``sram-inputs.tcl``: slew, driver and driver distance of every SRAM
   input, on placement estimates or on an extraction; read for sign-03 and
   sign-04.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
-  sign-04, committed unchanged; a later run's record check compares with
-  them.
+  sign-06 (sign-04's before), committed unchanged; a later run's record
+  check compares with them. Release 1.1's figures are those of a62346e.
 - ``rebuild-00.rst``: ``make signoff`` from a clean checkout, which
   repeated the working runs exactly up to the ECO, where it was stopped.
 - ``trial-synthesis.rst``: cell counts for N = 4, 6 and 8, and the choice
