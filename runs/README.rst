@@ -378,10 +378,10 @@ standard-cell area without fill, decap, pads and macros.
      - 1.174 (sign-off figure)
    * - hold-recovery
      - 9985ef9 flow on sign-05's route (d9a9e16)
-     - hold cells that the route no longer needs removed ahead of one ECO round
-     - -0.235 after the round (sign-05 after its round 1: -0.037)
+     - hold cells that the route no longer needs removed ahead of ECO round 1, then round 2
+     - +0.061 after round 2 (sign-05: +0.090); -0.235 after round 1
      - --
-     - +0.020 (capture), 2,665 hold cells against 3,277
+     - +0.062 (capture) after round 2; 2,712 hold cells against sign-05's 3,336
      - --
      - 0 router violations
      - --
@@ -528,8 +528,8 @@ The records:
   3,023) and clock skew than release 1.1, so not released and no release
   1.2. ``sign-06.png`` is its routed layout.
 - ``hold-recovery.rst``: hold cells with slack to spare over their own
-  delay on a routed layout (1,069 of 3,363 in sign-05's), and one ECO
-  round that removes them first (``flow/hold_slack.tcl``,
+  delay on a routed layout (1,069 of 3,363 in sign-05's), and two ECO
+  rounds, the first removing them (``flow/hold_slack.tcl``,
   ``flow/hold_recovery.py``), on sign-05's route; off in the flow until a
   signing run carries it.
 - ``sram-inputs.tcl``: slew, driver and driver distance of every SRAM

@@ -103,8 +103,24 @@ Setup after the round was -0.235 ns, at the enable of output 0's slot 0
 fragment 3 status clock gate (``u_status_gate``, read with
 ``report_checks`` on the round's extraction, slow corner); sign-05's
 round 1 ended at -0.037 ns, and the same gate enable was where sign-06's
-round 2 began its setup repair. Whether the later rounds close it as they
-did there was not run.
+round 2 began its setup repair.
+
+The trial's round 1 database then went through the flow's next round with
+the recovery off (``eco_rounds.sh`` with ``ECO_HOLD_RECOVERY=0``, twelve
+threads, from 23:07), which stands for a signing run's round 2::
+
+   func: 1 hold buffer; test modes: 46 hold buffers
+   eco-check func setup 0.061 hold 0.075 rules 0
+   eco-check capture setup 1.466 hold 0.062 rules 0
+   eco-check shift setup 1.466 hold 0.079 rules 0
+   egress-check slow setup 0.140 eg2_data[0] margin 0.10
+   egress-check fast hold 0.191 eg1_frame margin 0.05
+
+That leaves 2,712 hold cells after two rounds, against sign-05's 3,336
+(3,277 + 2 + 57) after its round 2, which stood at +0.090 ns of setup and
++0.083, +0.044 and +0.083 ns of hold. The gate-enable miss is closed;
+setup is short of the plan's 0.1 ns margin in both, so a third round
+follows, as it did in sign-05 and sign-06.
 
 Two faults were met on the way and fixed before this run: a hold-slack
 session that only extracts ended with ``return`` outside a procedure, and
@@ -116,7 +132,7 @@ removed with the cell.
 What it does not show
 ---------------------
 
-One round was run, not the three that a signing run may take, on
+Two rounds were run, not the three that a signing run may take, on
 sign-05's route rather than on a run of its own, so the hold-cell count
 of a finished layout with the recovery, its power and its sign-off are
 not known. The typical corner was not read by the choice. The recovery is off in the flow
