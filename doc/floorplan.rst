@@ -608,6 +608,12 @@ upper-metal trunk, sign-07, stopped in the ECO on one capacitance miss.
 On its round-3 extraction clk_core reads 2.349 to 3.922 ns (skew 1.574),
 clk_link 2.700 to 3.571 ns (skew 0.871) and the SRAM leads 0.555 to
 0.791 ns, with the trunk 76% on Metal4 and Metal5 (runs/sign-07.rst).
+Its signing run with a fourth ECO round, sign-08, is signed off and reads
+on the final extraction clk_core 2.350 to 3.919 ns (skew 1.569), clk_link
+2.704 to 3.574 ns (skew 0.870), in0..in3_clk 0.335, 0.466, 0.303 and
+0.407 ns and the SRAM leads 0.550 to 0.792 ns; clk_core's skew there is
+set by the spread within each kind of branch, 0.52 to 0.82 ns
+(runs/sign-08.rst).
 Read branch by branch on
 sign-02's final database (``flow/clock_branches.tcl``, runs/sign-02.rst),
 clk_core's skew comes from the gated branches: the tree builder brings

@@ -403,6 +403,15 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - 0 router violations
      - --
+   * - sign-08
+     - 5633b05, clean clone, ``make signoff THREADS=14``
+     - every stage to GDS, sign-off and own checks; SIGNOFF PASS, not released (clk_core, in0 and in1_clk skew above release 1.1's)
+     - +0.104 (register to register); egress +0.168 (eg2_data[0]), ECO +0.104
+     - see record
+     - +0.058 (removal, fast); data hold +0.089 (met in every mode)
+     - 0
+     - 0 router violations, DRC clean, density included
+     - 1.146 (sign-off figure)
 
 The records:
 
@@ -553,6 +562,13 @@ The records:
 - ``sign-07.rst``: ``make signoff THREADS=14`` from a clean checkout of
   684f1a2 stopped after ECO round 3 on one capacitance miss; the upper-metal
   trunk's figures on round 3's extraction against sign-04 and sign-06.
+- ``sign-08.rst``: ``make signoff THREADS=14`` from a clean checkout of
+  5633b05, alone on the machine, 5:44:20; the ECO met in its fourth round
+  and SIGNOFF PASS with every project check; core power at the full-rate
+  workload 39.46 mW (clock 17.4), 2,128 hold cells, clk_link skew
+  0.870 ns, worst egress setup +0.168 ns, against sign-04 and sign-06;
+  clk_core skew 1.569 ns and in0 and in1_clk skew above release 1.1's, so
+  not released. ``sign-08.png`` is its routed layout.
 - ``hold-recovery.rst``: hold cells with slack to spare over their own
   delay on a routed layout (1,069 of 3,363 in sign-05's), and two ECO
   rounds, the first removing them (``flow/hold_slack.tcl``,
@@ -562,7 +578,7 @@ The records:
   input, on placement estimates or on an extraction; read for sign-03 and
   sign-04.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
-  sign-06 (sign-04's before), committed unchanged; a later run's record
+  sign-08 (sign-06's and sign-04's before), committed unchanged; a later run's record
   check compares with them. Release 1.1's figures are those of a62346e.
 - ``rebuild-00.rst``: ``make signoff`` from a clean checkout, which
   repeated the working runs exactly up to the ECO, where it was stopped.
