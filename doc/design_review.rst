@@ -246,9 +246,11 @@ checks ran in the same run on the same layout.
      - serious
      - The core copy and its toggle synchronizer are cleared only by
        rst_spi_n, synchronized into clk_core. The BIST start toggle follows
-       the same rule, and the read acknowledge returns the synchronized
-       request level.
-     - +test=reset_core, four writes then rst_core_n alone and
+       the same rule, and so do the read handshake and its snapshot, which
+       load zero while core_rst_n is low.
+     - +test=reset_core, six reads of ID each released around its 8th
+       rising edge at both levels of the read toggle, four writes then
+       rst_core_n alone and
        rst_link_n, and two writes then rst_spi_n alone, each read back and
        seen in effect. +test=reset_spi, two writes, a second rst_spi_n and
        a rst_link_n that loads the reset credits.

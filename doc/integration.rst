@@ -320,7 +320,11 @@ slices in the core survive it. A slice whose drain was in progress, or had
 ended less than 948 ns before, is sent again whole after the release, so
 a receiving card must drop a slice number that is repeated after a link
 reset. rst_core_n alone clears the slices and the counters and keeps the
-credit counts and the configuration. rst_spi_n alone returns the
+credit counts and the configuration. A receiving card must return a
+credit for every slice that it began to receive, also one cut by a reset,
+and none for a slice that never reached it. The chip gives back the credit
+of a slice that a core reset or BIST cut before it reached the card, so the
+counts stay equal to the cards' free buffers. rst_spi_n alone returns the
 configuration to its reset values, so it must be written again before the
 next release of rst_link_n.
 
@@ -389,11 +393,12 @@ back every value it wrote.
 
 BIST can be started at any time outside rst_core_n, and a write while it
 runs is ignored. During the run the datapath is held as in a core reset,
-so slices in the core are lost and an egress frame in progress is cut
-without giving its credit back. Running it before rst_link_n is released,
-as in the sequence above, avoids both. The configuration, the counters and
-the credit counts survive BIST, and rst_core_n stops a run and clears
-BIST_STATUS. SPI access continues throughout.
+so slices in the core are lost and an egress frame in progress is cut.
+Running it before rst_link_n is released, as in the sequence above, avoids
+both. The configuration and the counters survive BIST, and so do the
+credit counts, which get back at the end the credit of every slice whose
+drain the run cut before it reached the receiving card. rst_core_n stops
+a run and clears BIST_STATUS. SPI access continues throughout.
 
 
 Test mode and scan

@@ -354,12 +354,19 @@ A credit stands for one slice. The count is 8 bits wide and stops at 255.
 Every level of egI_credit must be held for at least 15 ns (two clk_core
 periods) so that no edge is missed.
 
+A receiving card returns one credit for every slice whose first nibble it
+has received, whether the slice arrived whole or was cut by a reset, and
+none for a slice that never reached its pins. A slice counts as received
+once the first nibble of its fragment 0 has been driven for a whole
+clk_link cycle.
+
 When rst_link_n is released, the count is loaded with the output's
 CREDIT_INIT value, and the level of egI_credit at that moment becomes the
 reference for the next edge. The level at the release never counts as a
 credit. A credit edge is in the count, and can start a drain, within 6
-clk_core cycles of reaching the pad. The credit path is not touched by
-rst_core_n or BIST, so credits returned during either are counted.
+clk_core cycles of reaching the pad. The credit edge detection is not
+touched by rst_core_n or BIST, so credits returned during either are
+counted.
 
 
 Throughput
@@ -700,7 +707,7 @@ reset).
        progress
      - credit counts and credit edge detection, configuration in the SPI
        registers and the core copy
-     - fragments ignored, egI_frame and egI_data 0 within 40 ns of the
+     - fragments ignored, egI_frame and egI_data 0 within 65 ns of the
        assertion, SPI reads return 0x0000, SPI writes to the configuration
        are taken
    * - rst_link_n
@@ -719,9 +726,10 @@ reset).
 
 An egress frame in progress when rst_core_n, BIST or rst_link_n begins ends
 with the strobe dropped and no CRC. After rst_core_n or BIST the slice is
-lost, and the credit taken at the start of its drain is not given back, so
-the count stays one below the receiver's free buffers until the next
-rst_link_n reloads it. rst_link_n stops the drain of that slice and returns
+lost. The receiving card returns the credit of a slice that it had begun to
+receive (see `Credits`_), and the chip gives back, when the reset or BIST
+ends, the credit of every other slice whose drain had started, so each
+count again equals its card's free buffers. rst_link_n stops the drain of that slice and returns
 its slot to the drain queue. The same happens to every slice whose last
 word entered the egress FIFO less than 128 clk_core cycles (948 ns) before
 the reset reached the core, because its descriptor is held until then
@@ -734,9 +742,12 @@ reset.
 
 At rst_link_n, the core closes each fragment in progress as if a tail with
 the cut flag had arrived. Its stored length is eight bytes per data word
-written, capped at the header length. Words still in the ingress FIFOs
-are lost, and so are heads whose slice-table decision is in progress. Such
-heads are counted in neither IN_FRAGMENTS nor IN_LATE.
+written, capped at the header length. A head whose slice-table decision was
+made before the reset reached the core is taken, so it is counted in
+IN_FRAGMENTS (and in IN_LATE if it was late) and its fragment is closed as
+cut and counted in IN_ERRORS. Words still in the ingress FIFOs are lost, and
+so are heads that the reset reaches earlier in their decision. These are
+counted in neither IN_FRAGMENTS nor IN_LATE.
 
 .. list-table::
    :header-rows: 1
@@ -776,8 +787,9 @@ done = 1 and a pass bit for every macro that read back every value it
 wrote. A passing chip reads 0x41FF.
 
 From start to end, the datapath is held as in a core reset. Slices in the
-core are lost, an egress frame in progress is cut and its credit is not
-given back (see `Resets`_), and the ingress units ignore their links. Both
+core are lost, an egress frame in progress is cut, the credits of slices
+that had not reached the pins are given back at the end (see `Resets`_),
+and the ingress units ignore their links. Both
 sides of every FIFO are cleared, and traffic is taken again only after both
 sides are clear, for fragments whose strobe rises 100 ns or more after the
 end. Credit counts, the configuration and the counters survive BIST.
@@ -832,9 +844,10 @@ a testbench must accept either.
        changed
    * - slice-table entry
      - head and a link reset
-     - while the link reset is seen in the core, no head is taken, and a
-       head whose decision is in progress is abandoned with its FIFO and
-       counted in neither IN_FRAGMENTS nor IN_LATE
+     - while the link reset is seen in the core, no head is taken. A head
+       already decided is taken and counted, and its fragment is closed as
+       cut. A head whose decision is still in progress is abandoned with
+       its FIFO and counted in neither IN_FRAGMENTS nor IN_LATE.
    * - descriptor
      - tail taken from the ingress FIFO in the cycle of the timeout or the
        cycle before

@@ -333,9 +333,13 @@ When link_reset is high the FIFOs are empty and held. The scheduler closes
 every OPEN fragment with a cut tail, one write per output per cycle, whose
 stored length is eight bytes per data word written (capped by the output
 at the header length). Inputs in DISCARD return to IDLE. The assigner takes
-no new head and abandons the heads in its pipeline without popping them,
-so they are counted in neither IN_FRAGMENTS nor IN_LATE and are lost with
-the FIFO contents.
+no new head, and abandons without popping them the heads in its pipeline
+that have not yet been decided, so these are counted in neither
+IN_FRAGMENTS nor IN_LATE and are lost with the FIFO contents. A head decided
+in the cycle before link_reset rose has already written the slice table and
+is committed as usual. It is counted in IN_FRAGMENTS (and in IN_LATE if it
+was late) although the reset may have emptied its FIFO, which is then not
+popped, and the scheduler closes its fragment with a cut tail.
 
 The output units see the link reset as the credit reset, with the credit
 count at zero until the first cycle after it. The drain in progress stops,
@@ -348,9 +352,19 @@ part. A receiver may therefore see a slice again after a link reset, also
 one whose last nibble had already left the pins before the reset.
 
 A drain cut by rst_core_n or BIST is lost with its slice, because the
-datapath reset clears the descriptors. The credit it took is not returned,
-so the count stays one below the receiver's free buffers until the next
-rst_link_n reloads it.
+datapath reset clears the descriptors. The receiving card returns a credit
+only for a slice whose first nibble reached it, so the output gives back
+the credit of every drained slice that had not begun at the pins. The head
+of fragment 0 carries a first flag (bit 33 of the egress word), and the
+egress serializer toggles begun_toggle once that head's first nibble has
+been driven for a whole clk_link cycle. The toggle is cleared by rst_link_n
+only, through link_credit_rst_n, and reaches the output unit through a
+two-stage synchronizer in the credit domain. There a two-bit count of
+unbegun slices rises at each drain start and falls at each toggle. In the
+first cycle after the datapath reset ends, the count is added to the credit
+count and cleared. At most two slices are unbegun at once, because the
+drain after them cannot finish its writes into the four-entry egress FIFO
+before the first of them has begun.
 
 
 Descriptors and sizing
@@ -817,12 +831,16 @@ output launches on the falling edge of spi_sclk itself. Configuration and
 status cross between spi_sclk and clk_core only by toggle handshakes, the
 data held stable in the sending domain. Every counter is kept in clk_core,
 and ingress drops reach it as a 4-bit Gray count through two-stage
-synchronizers. The status unit adds one only when the synchronized count
-moves to the next value of the Gray sequence, and takes any other change
-without counting, so the reset of an ingress unit adds no drops.
+synchronizers, together with the ingress unit's active flag. The status
+unit uses the count one register after the flag and adds one only when the
+count moves to the next value of the Gray sequence while both samples of
+the flag are high, so the reset of an ingress unit adds no drops, even when
+it leaves a sample with only some bits cleared or clears a count of 15.
 
-Every reset pad is asserted asynchronously and released through a
-two-stage synchronizer in each domain that it clears. Where a reset clears
+Every reset pad is released through a two-stage synchronizer in each
+domain that it clears. rst_link_n and rst_spi_n clear the ingress, link and
+SPI domains asynchronously. rst_core_n and every reset of the clk_core
+domain assert and release on clk_core edges outside test mode. Where a reset clears
 the far side of a FIFO, it enters that running domain through a
 synchronizer with synchronous assertion and release and clears that side's
 pointers and sequencer too. A FIFO reads as full on its write side and
@@ -839,21 +857,22 @@ never reset.
      - Clears
    * - core_rst_n
      - clk_core
-     - rst_core_n, asynchronously
-     - status (counters, snapshot, BIST start), MBIST
+     - rst_core_n, synchronously through two stages
+     - status (counters, drop synchronizers, BIST start), MBIST
    * - core_datapath_rst_n
      - clk_core
-     - rst_core_n asynchronously, or BIST running synchronously
+     - rst_core_n or BIST running, synchronously through two stages
      - assigner, scheduler, output units except the credit counter
    * - core_credit_rst_n
      - clk_core
      - rst_link_n, synchronously through two stages
-     - credit synchronizers, edge detectors and counters. Its inverse is
-       link_reset.
+     - credit synchronizers, edge detectors, counters and unbegun counts.
+       Its inverse is link_reset.
    * - core_config_rst_n
      - clk_core
      - rst_spi_n, synchronously through two stages
-     - the core copy of the configuration and its toggle synchronizer
+     - the core copy of the configuration, the synchronizers of the
+       configuration, BIST and read toggles, and the read snapshot
    * - core_fifo_rst_n
      - clk_core
      - core_datapath_rst_n or core_credit_rst_n low, registered
@@ -866,6 +885,10 @@ never reset.
      - link_clock
      - rst_link_n asynchronously, or core_datapath_rst_n synchronously
      - egress serializers and the read side of their FIFOs
+   * - link_credit_rst_n
+     - link_clock
+     - rst_link_n asynchronously
+     - the begun toggles of the egress serializers
    * - spi_rst_n
      - spi_clock
      - rst_spi_n asynchronously, released on spi_sclk
@@ -886,21 +909,55 @@ toggle is handled like the configuration toggle. Its synchronizer and
 reference in the core are reset only by rst_spi_n, and the core takes the
 edge one stage later than it could, because rst_spi_n clears the SPI toggle
 at once but reaches the core only through two stages. A start that reaches
-the core during rst_core_n finds the controller in reset and is lost. The
-read request is acknowledged with the synchronized request level itself,
-so a reset on either side cannot leave the pair out of step. At the 12th
-rising edge the SPI slave loads the core's snapshot into its shift register
-only if the synchronized acknowledge has returned, and loads zeros
-otherwise, so the snapshot is never taken unqualified across the crossing.
-A read during rst_core_n returns zero either way, because the acknowledge
-does not return or the snapshot register is held at zero.
+the core during rst_core_n finds the controller in reset and is lost.
+
+The read handshake is handled in the same way. Its synchronizer, its
+acknowledge and the snapshot register in the core are reset only by
+rst_spi_n, together with the SPI end, so a core reset never leaves the pair
+out of step. The core acknowledges with the request level one stage after
+its synchronizer and loads the snapshot in that cycle, with zero while
+core_rst_n is low. At the 12th rising edge the SPI slave loads the snapshot
+into its shift register only if the synchronized acknowledge has returned,
+and loads zeros otherwise, so the snapshot is never taken unqualified
+across the crossing. A reply that meets rst_spi_n is dropped, because
+rst_spi_n clears the SPI end at once and the core end a few cycles later.
+A request of an 8th rising edge at t0 is taken at the fourth clk_core edge
+after t0 at the latest, five with a late first stage, and sees core_rst_n as
+sampled two edges earlier. A release of rst_core_n before t0 is therefore
+through its synchronizer in time, even with a late first stage, and a read
+returns 0x0000 only if rst_core_n is still low at least three cycles after
+t0, which the Interface specification rounds to four.
+
+No register takes data from registers that another reset clears
+asynchronously, except through a crossing that marks the reset. Inside
+clk_core every reset asserts on a clock edge, so a register of the credit,
+configuration or read domain that reads the datapath or the status unit
+sees it change only as a timed path after that edge. The credit counter
+reads core_datapath_rst_n as a level and takes no credit while it is low,
+and the snapshot loads zero while core_rst_n is low, so neither depends on
+how fast the cleared registers settle. The asynchronous clears left are
+rst_link_n in the ingress and link domains and rst_spi_n in the SPI domain.
+Their registers reach other domains only through the FIFO pointers and drop
+counts, each used one register after its active flag, the begun toggles,
+which rst_link_n clears together with the credit domain that reads them,
+the configuration registers, which the core loads only on a write toggle
+that lags them by two stages, and the snapshot acknowledge, which rst_spi_n
+clears before a reply can be sent.
 
 The minimum length of every reset is 100 ns, ten cycles of the 10 ns link
 clocks, which are the slowest clocks a reset must clear. The longest
 sequence inside a reset is the core flush reaching a link domain, two to
-three link cycles through the synchronizer, then the far side of the FIFO
-learning of it through its own synchronizer, two to three more, about 60 ns
-in all. In the core, rst_link_n needs three cycles to pass its
+three clk_core cycles through the core synchronizer and two to three link
+cycles through the next, then the far side of the FIFO learning of it
+through its own synchronizer, two to three more, about 80 ns in all. The
+egress outputs are 0 once the flush has passed the first two synchronizers,
+within 3 x 7.407 + 3 x 10 = 52.2 ns of the assertion, plus about 9 ns of
+input pad, reset nets, delay line and output pad at the slow corner
+(estimate), 65 ns in the Interface specification. The unbegun credits are
+given back only when the datapath reset ends. By then every egress has been
+in reset since at most 52.2 ns after the assertion, and a begun toggle from
+before has passed its synchronizer three clk_core cycles later, 74.4 ns in
+all, inside the 100 ns minimum. In the core, rst_link_n needs three cycles to pass its
 synchronizer and four more for the scheduler to close the cut fragments of
 four inputs on one output, 52 ns. rst_spi_n needs three core cycles for
 the copy. spi_sclk need not run, because the SPI registers are asserted

@@ -38,10 +38,11 @@ egress has been quiet for a few microseconds.
        CRC, and group four frames into a slice
    * - downstream model
      - one finite slice buffer per output (``downstream_model``). It counts
-       a slice from its first frame, returns one credit toggle on egI_credit
-       a set time after the slice has been received or abandoned, and flags a
-       slice sent without credit or beyond the buffer. It can be paused per
-       output.
+       a slice from the first nibble of its first frame, returns one credit
+       toggle on egI_credit a set time after the slice has been received or
+       abandoned, returns none for a slice that never reached the pins, and
+       flags a slice sent without credit or beyond the buffer. It can be
+       paused per output.
    * - SPI master
      - mode 0 at 10 MHz, 24-edge writes and 28-edge reads, checks that
        spi_miso is 0 outside the data bits of a read
@@ -132,7 +133,7 @@ Checks made in every run:
      - Rule
    * - outputs in reset
      - egI_frame and egI_data are 0 from 2 ns after rst_link_n falls and
-       from 40 ns after rst_core_n falls until the release, outside test
+       from 65 ns after rst_core_n falls until the release, outside test
        mode. egI_frame is 0
        while BIST runs.
    * - spi_miso
@@ -177,8 +178,8 @@ exactly once.
      - header and payload as sent, correct CRC
    * - damaged
      - CRC error, length error or truncation
-     - source as sent, length equal to the payload bytes sent, those bytes,
-       inverted CRC
+     - source as sent, length equal to the whole payload bytes sent (at most
+       128, a trailing odd nibble not counted), those bytes, inverted CRC
    * - missing
      - never sent, failed the sequence check, or marked late by the test
      - source 0xFF, length 0, inverted CRC
@@ -253,16 +254,22 @@ the egress has drained.
        after its slice timed out while the next slice holds the same
        descriptor of output 0 (ASSIGN_MODE 1), a 128-byte fragment whose
        head arrives just before the timeout, and one link skewed beyond
-       the timeout for four slices. After a core reset, slices 0x0162 to
-       0x016A with a bit error and a renumbered link 2.
+       the timeout for four slices. Two slices with an odd number of payload
+       nibbles: 5 bytes and an extra nibble on link 0 of the first (23
+       nibbles), then 16, 1, 7 and 3 bytes each followed by one nibble. After
+       a core reset, slices 0x0162 to 0x016A with a bit error and a
+       renumbered link 2.
      - DR-08, DR-15, DR-16
      - every prediction met, the phantom slice number never appears, every
        timed-out slice leaves no earlier than 16 x (TIMEOUT - 1) cycles
        after its first head, round-robin order from output 0, all 24
        counters equal to the model, credits back at 4
    * - reset_core
-     - rst_core_n a quarter into a fragment with credits unconsumed and
-       every credit pad at 1. Credits are returned while it is held, a read
+     - six reads of ID, each inside its own rst_core_n, released 1 ns, 0.3
+       and 2 clk_core cycles before the 8th rising edge, then 6, 4 and 7.3
+       cycles after it. Consecutive reads alternate the level of the read
+       toggle, so each range sees both. Then rst_core_n a quarter into a
+       fragment with credits unconsumed and every credit pad at 1. Credits are returned while it is held, a read
        handshake crosses it and the release falls on the first nibble of a
        fragment. Then a configuration write during a held rst_core_n,
        rst_core_n at 100 ns while idle with a read in its first cycle, four
@@ -270,17 +277,28 @@ the egress has drained.
        writes followed by rst_spi_n alone, and a credit returned during
        rst_core_n to an output at zero credit.
      - DR-06, DR-07, DR-17, DR-18
-     - the read that crosses the reset returns 0x0000, the credit counts
-       include the edges seen during the reset, CONTROL, TIMEOUT and the
+     - the reads released before the 8th edge return 0xDA01 and the others
+       0x0000, the read that crosses the reset returns 0x0000, the credit
+       counts include the edges seen during the reset, CONTROL, TIMEOUT and the
        core copy of CREDIT_INIT survive, counters read 0 and then match the
        model, slices sent after the release are intact
    * - reset_link
-     - rst_link_n in mid-fragment with every output idle, then in mid-slice
-       on every output with the release on the first nibble of a fragment,
-       then at 100 ns ten nibbles before the end of a slice on output 0
+     - TIMEOUT 0x0020 and 16 slices of 20-byte fragments started together
+       on all links 3 us apart, each with a 120 ns rst_link_n asserted 170
+       to 230 ns after the first strobe in steps of 4 ns, so that it meets
+       the heads before, during and after their slice-table decisions.
+       IN_FRAGMENTS of one link is read in each step, in turn, 500 ns after
+       the strobes. Then rst_link_n in mid-fragment with every output idle,
+       then in mid-slice on every output with the release on the first
+       nibble of a fragment, then at 100 ns ten nibbles before the end of a
+       slice on output 0
      - DR-07
-     - the slice open at the first reset leaves with every fragment cut to
-       a multiple of 8 bytes, every slice cut at the egress is sent again
+     - in the sweep, each fragment leaves cut or missing, and a slice
+       appears only with a cut fragment. IN_FRAGMENTS of a link rises by the
+       number of its cut fragments over every four steps, and IN_FRAGMENTS
+       and IN_ERRORS each rise by that number over the sweep. The slice open
+       at the mid-fragment reset leaves with every fragment cut to a
+       multiple of 8 bytes, every slice cut at the egress is sent again
        whole and once, in slice order, IN_FRAGMENTS - IN_LATE equals the
        fragments delivered, OUT_SLICES equals the slices delivered, credits
        equal CREDIT_INIT at the end
@@ -325,10 +343,18 @@ the egress has drained.
    * - latency
      - zero credit on every output, ASSIGN_MODE 1, one slice parked on each
        output, then one credit on one output at a time, at eight phases of
-       clk_core
+       clk_core. Then CREDIT_INIT 1 on every output and a slice parked on
+       each behind one slice held downstream. Each output gets one credit
+       edge on the first falling edge of clk_core after a set lead before
+       rst_core_n (200, 85, 55 and 28 ns) and, in a second round, before the
+       24th rising edge of the write that starts BIST (200, 35, 10 and
+       -12 ns), so that the drain is cut in mid-frame, before its first
+       nibble, or before it starts.
      - credit path
      - no frame before the credit, the frame starts within the bound below,
-       only the credited output sends
+       only the credited output sends. After each cut, CREDIT[o] equals the
+       free buffers of the downstream model, and one new slice leaves on
+       every output within 10 us without a link reset.
    * - mixed
      - random start. TIMEOUT 0x0040 with 4 x N slices of 8-byte fragments
        sent back to back, so that all are open at once and output o takes
@@ -439,12 +465,15 @@ The following are not checked by the testbench.
   run, are not applied.
 * Credit count saturation at 255, counter wrap, and the carry from 0x00FF to
   0x0100 named in DR-05 are not reached, because counts stay below 300.
-* Header lengths of 0 or above 128, and payloads with an odd nibble count,
-  are not sent.
+* Header lengths of 0 or above 128, and payloads above 128 bytes, are not
+  sent, so the cap on stored bytes is not reached.
 * The cases of the Interface specification, section Concurrent requests,
   that need two events in one clk_core cycle (tail and timeout, join and
   timeout, head and release) are reached only by chance.
 * No ingress clock is stopped.
+* The link reset sweep of the reset_link run places a miscount of
+  IN_FRAGMENTS within four steps, not at one step, and checks IN_LATE only
+  through the accounting at the end of the run.
 * Whether slice B + 1 in the DR-15 case really reuses the slot of B cannot
   be seen at the pins. The case relies on output 0 being otherwise empty.
 * The core copy of the configuration loads from the SPI registers only on
@@ -452,21 +481,21 @@ The following are not checked by the testbench.
   write changes the SPI registers cannot show a mix of old and new bits in
   a zero-delay simulation, so that hazard is left to the crossing check.
 
-rst_core_n and BIST are always asserted at least 500 ns after the last
-slice completed. A slice whose drain has started but has not reached the
-pins when either acts is lost with its credit, and the downstream card
-cannot return a credit for a slice that it never saw, so the model would
-disagree with the chip by one credit.
+Apart from the credit cases of the latency run, rst_core_n and BIST are
+asserted at least 500 ns after the last slice completed. In those cases a
+drain is cut on purpose. The downstream model returns a credit for a cut
+slice only if it sampled the slice's first nibble, so CREDIT[o] agrees with
+the model only if the chip gives back the credit of a drain cut before the
+pins.
 
 
 Mutants out of reach
 ====================
 
-The mutant check of ``signoff/daphnite.toml`` left the mutants below as
-survivors. The spi run with seed 10 now catches the counter-gate mutant. The
-other four remain survivors, and each is covered by a proof of the property
-that keeps it from the pins. None of them has been proved equivalent by the
-tool.
+The mutant check of ``signoff/daphnite.toml`` on the RTL of runs/rtl-01.rst
+leaves the five mutants below as survivors, 26 of 30 caught over all
+modules and 19 of 20 in control logic. None of them has been proved
+equivalent by the tool.
 
 .. list-table::
    :header-rows: 1
@@ -482,30 +511,28 @@ tool.
        value from before a reset is therefore never read.
      - proof mbist_pass
    * - ``u_core_reset.stage1`` never reset
-     - its data input is tied high, so the flop is 1 from the first clk_core
-       edge of the power-on reset onwards. Every later rst_core_n then
-       releases the status block, the age tick and BIST one clk_core cycle
-       earlier, while the datapath keeps its own synchronizer. The Interface
-       specification allows either result for a read whose 8th rising edge
-       falls within 4 cycles of the release, and a timeout may fire anywhere
-       in a window of 18 cycles, so the cycle cannot be seen at the pins.
-     - proof core_reset for the one-cycle difference. That no pin shows the
-       cycle rests on the windows of the specification and is not proved.
-   * - egress skip of a non-head word while idle stuck off
-     - such a word is left only when an underrun cuts an egress frame. The
-       output unit issues a word in nearly every clk_core cycle, while the
-       serializer takes one in 16 link cycles, and a reset of the egress
-       FIFO's write side reaches rd_valid at the same clk_link edge at
-       which the egress itself is reset. No run shows a frame cut outside a
-       reset, including the overload of the credit run.
-     - proof egress_skip for the first sentence. That no frame is cut
-       outside a reset is argued from the rates and is not proved.
+     - outside test mode the flop's reset input is held high and it samples
+       rst_core_n, so the lost reset changes nothing there. In test mode
+       core_rst_n follows the pad past both stages, so the flop reaches no
+       output except through the scan chain, which the testbench does not
+       shift.
+     - argued, not proved. Proof core_reset covers a synchronizer with its
+       data input tied high, which u_spi_reset and u_link_credit_reset
+       still are.
+   * - ``u_scheduler.target_slot`` never reset
+     - an input loads it from the assignment when it leaves IDLE, and every
+       use (the cut and data writes, the slot timeout) is taken only while
+       the input is OPEN
+     - argued, not proved
    * - ``u_status.g_counter[0].u_gate.test_enable`` stuck at 0
-     - the counter is cleared at power-on only by clock edges seen during
-       the reset when core_rst_n starts low, and the gate then opens only on
-       its count pulse
-     - +test=spi with ``+verilator+seed+10``, which reads the counter at
-       its start value
+     - the gate then opens only on its count pulse, which matters only where
+       a counter must be cleared by clock edges, when core_rst_n starts low
+       in a two-state simulation and never falls. core_rst_n now comes from
+       the stages of its synchronizer, which take random values in the
+       random starts of the bench, so it usually falls at the first
+       clk_core edges and clears the counter without a clock. The spi run
+       with ``+verilator+seed+10`` caught it before that change.
+     - argued, not proved
    * - SRAM A_REN stuck at 1
      - the macro then writes through to its output during a write. The
        output unit uses the read register only in the cycle after its own
@@ -513,6 +540,10 @@ tool.
        same cycle, so the written-through word is never used. During BIST
        the march drives A_BIST_REN instead.
      - proof bank_read
+
+The egress skip of a non-head word while idle, stuck off, was a survivor of
+earlier draws and is covered by proof egress_skip for the skip itself. That
+no frame is cut outside a reset is argued from the rates and is not proved.
 
 Proofs
 ------

@@ -85,6 +85,7 @@ module bank_read_top
   input logic [63:0]            write_data,
   input logic                   release_ready,
   input logic                   credit_pulse,
+  input logic                   begun_toggle,
   input logic                   eg_room,
   input bist_bus_t              bist_bus
 );

@@ -590,11 +590,13 @@ module assigner
   assign assign_slot = commit_entry.slot;
   assign assign_header = commit_header;
 
-  // a fifo that a link reset empties under a decision is not popped
+  // a head decided before the link reset reached decide is taken and counted even when the
+  // reset has emptied its fifo by the commit, since its slice already holds the fragment. an
+  // empty fifo is not popped.
   for (genvar i = 0; i < INPUTS; i++) begin : g_pulses
     assign head_pop[i] = commit_assign & commit_select[i] & in_valid[i];
-    assign head_pulse[i] = head_pop[i];
-    assign late_pulse[i] = head_pop[i] & commit_drop;
+    assign head_pulse[i] = commit_assign & commit_select[i];
+    assign late_pulse[i] = head_pulse[i] & commit_drop;
   end
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_release_ready

@@ -20,6 +20,7 @@ module clock_reset
   output logic              core_fifo_rst_n,
   output logic [INPUTS-1:0] in_rst_n,
   output logic              link_rst_n,
+  output logic              link_credit_rst_n,
   output logic              spi_rst_n
 );
 
@@ -48,19 +49,22 @@ module clock_reset
   );
 
   // core domain
+  // rst_core_n enters through the data input outside test mode, so both core resets assert and
+  // release on clk_core. registers of other reset domains in clk_core, such as the credit
+  // counters and the read snapshot, take data from registers that these resets clear, and an
+  // asynchronous clear could change that data inside their setup window.
   reset_synchronizer u_core_reset (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .d         (1'b1),
+    .rst_n     (rst_core_n | ~test_mode),
+    .d         (rst_core_n),
     .test_mode (test_mode),
     .q         (core_rst_n)
   );
 
-  // bist enters through the data input, so it asserts and releases on clk_core
   reset_synchronizer u_core_datapath_reset (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .d         (~bist_running),
+    .rst_n     (rst_core_n | ~test_mode),
+    .d         (rst_core_n & ~bist_running),
     .test_mode (test_mode),
     .q         (core_datapath_rst_n)
   );
@@ -124,6 +128,15 @@ module clock_reset
     .d         (core_datapath_rst_n | test_mode),
     .test_mode (test_mode),
     .q         (link_rst_n)
+  );
+
+  // the credit side of the egress, which the core flush leaves alone
+  reset_synchronizer u_link_credit_reset (
+    .clk       (link_clock),
+    .rst_n     (rst_link_n),
+    .d         (1'b1),
+    .test_mode (test_mode),
+    .q         (link_credit_rst_n)
   );
 
   reset_synchronizer u_spi_reset (

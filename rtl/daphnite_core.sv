@@ -37,6 +37,7 @@ module daphnite_core
   logic              core_fifo_rst_n;
   logic [INPUTS-1:0] in_rst_n;
   logic              link_rst_n;
+  logic              link_credit_rst_n;
   logic              spi_rst_n;
   logic              bist_running;
 
@@ -60,6 +61,7 @@ module daphnite_core
     .core_fifo_rst_n     (core_fifo_rst_n),
     .in_rst_n            (in_rst_n),
     .link_rst_n          (link_rst_n),
+    .link_credit_rst_n   (link_credit_rst_n),
     .spi_rst_n           (spi_rst_n)
   );
 
@@ -80,6 +82,7 @@ module daphnite_core
   logic [INPUTS-1:0][65:0]  in_fifo_word;
   logic [INPUTS-1:0]        in_fifo_room;
   logic [INPUTS-1:0][3:0]   in_drop_gray;
+  logic [INPUTS-1:0]        in_drop_active;
   logic [INPUTS-1:0]        in_valid;
   logic [INPUTS-1:0][65:0]  in_word;
   logic [INPUTS-1:0]        in_pop;
@@ -95,7 +98,8 @@ module daphnite_core
       .fifo_write (in_fifo_write[i]),
       .fifo_word  (in_fifo_word[i]),
       .fifo_room  (in_fifo_room[i]),
-      .drop_gray  (in_drop_gray[i])
+      .drop_gray  (in_drop_gray[i]),
+      .active     (in_drop_active[i])
     );
 
     async_fifo #(
@@ -208,6 +212,7 @@ module daphnite_core
 
   // output units, egress fifos and egress serializers
   logic [OUTPUTS-1:0]                 credit_pulse;
+  logic [OUTPUTS-1:0]                 begun_toggle;
   logic [OUTPUTS-1:0]                 eg_fifo_write;
   logic [OUTPUTS-1:0][65:0]           eg_fifo_word;
   logic [OUTPUTS-1:0]                 eg_fifo_room;
@@ -261,6 +266,7 @@ module daphnite_core
       .release_slice    (release_slice[o]),
       .release_ready    (release_ready[o]),
       .credit_pulse     (credit_pulse[o]),
+      .begun_toggle     (begun_toggle[o]),
       .eg_write         (eg_fifo_write[o]),
       .eg_word          (eg_fifo_word[o]),
       .eg_room          (eg_fifo_room[o]),
@@ -290,14 +296,16 @@ module daphnite_core
     );
 
     egress u_egress (
-      .clk        (link_clock),
-      .rst_n      (link_rst_n),
-      .fifo_valid (eg_fifo_valid[o]),
-      .fifo_word  (eg_fifo_data[o]),
-      .fifo_read  (eg_fifo_read[o]),
-      .eg_clk     (eg_clk[o]),
-      .eg_frame   (eg_frame[o]),
-      .eg_data    (eg_data[o])
+      .clk          (link_clock),
+      .rst_n        (link_rst_n),
+      .credit_rst_n (link_credit_rst_n),
+      .fifo_valid   (eg_fifo_valid[o]),
+      .fifo_word    (eg_fifo_data[o]),
+      .fifo_read    (eg_fifo_read[o]),
+      .eg_clk       (eg_clk[o]),
+      .eg_frame     (eg_frame[o]),
+      .eg_data      (eg_data[o]),
+      .begun_toggle (begun_toggle[o])
     );
   end
 
@@ -352,6 +360,7 @@ module daphnite_core
     .error_pulse      (error_pulse),
     .late_pulse       (late_pulse),
     .drop_gray        (in_drop_gray),
+    .drop_active      (in_drop_active),
     .slice_pulse      (slice_pulse),
     .timeout_pulse    (timeout_pulse),
     .credit_count     (credit_count),

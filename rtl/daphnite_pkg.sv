@@ -17,8 +17,9 @@ package daphnite_pkg;
   localparam int TAIL_OVERFLOW = 10;
   localparam int TAIL_CUT = 11;
 
-  // egress head flag
+  // egress head flags
   localparam int HEAD_INVERT_CRC = 32;
+  localparam int HEAD_FIRST = 33;
 
   localparam logic [7:0] MISSING_SOURCE = 8'hFF;
 

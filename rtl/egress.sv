@@ -3,12 +3,14 @@ module egress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        credit_rst_n,
   input  logic        fifo_valid,
   input  logic [65:0] fifo_word,
   output logic        fifo_read,
   output logic        eg_clk,
   output logic        eg_frame,
-  output logic [3:0]  eg_data
+  output logic [3:0]  eg_data,
+  output logic        begun_toggle
 );
 
   typedef enum logic [1:0] {
@@ -26,6 +28,7 @@ module egress
   logic [1:0]  check_left;
   logic [15:0] crc;
   logic        invert;
+  logic        first;
   logic        frame_q;
   logic [3:0]  data_q;
 
@@ -76,6 +79,7 @@ module egress
       check_left <= '0;
       crc <= '1;
       invert <= 1'b0;
+      first <= 1'b0;
       frame_q <= 1'b0;
       data_q <= '0;
     end else begin
@@ -90,6 +94,7 @@ module egress
             payload_left <= {fifo_word[7:0], 1'b0};
             word_left <= 4'd0;
             invert <= fifo_word[HEAD_INVERT_CRC];
+            first <= fifo_word[HEAD_FIRST];
             crc <= crc_next;
             frame_q <= 1'b1;
             data_q <= nibble;
@@ -143,6 +148,22 @@ module egress
           end
         end
       endcase
+    end
+  end
+
+  // slice begun at the pins
+  // the toggle marks a slice once its first nibble has been driven for a whole cycle, so that a
+  // frame cut by the core flush in the cycle it rises is not taken as seen by the receiver. only
+  // rst_link_n clears it, because the core reads it after a flush to give back unused credits.
+  logic slice_begun;
+
+  assign slice_begun = (state == HEADER) && (header_left == 3'd7) && first;
+
+  always_ff @(posedge clk or negedge credit_rst_n) begin
+    if (!credit_rst_n) begin
+      begun_toggle <= 1'b0;
+    end else if (slice_begun) begin
+      begun_toggle <= ~begun_toggle;
     end
   end
 

@@ -8,7 +8,8 @@ module ingress
   output logic        fifo_write,
   output logic [65:0] fifo_word,
   input  logic        fifo_room,
-  output logic [3:0]  drop_gray
+  output logic [3:0]  drop_gray,
+  output logic        active
 );
 
   localparam logic [7:0] MAX_LENGTH = 8'd128;
@@ -166,8 +167,9 @@ module ingress
 
   assign packing = payload_nibble && open && !cut && !payload_count[8];
   assign word_full = packing && (position == 4'd15);
-  assign word_partial = frame_end && open && !cut && !payload_count[8] && (position != 4'd0);
-  assign word_bytes = word_full ? 8'd8 : ({4'd0, position} + 8'd1) >> 1;
+  // a lone last nibble is not stored, so a partial word holds position / 2 whole bytes
+  assign word_partial = frame_end && open && !cut && !payload_count[8] && (position[3:1] != 3'd0);
+  assign word_bytes = word_full ? 8'd8 : {5'd0, position[3:1]};
 
   always_comb begin
     tail_data = '0;
@@ -252,6 +254,15 @@ module ingress
       drop_gray <= '0;
     end else if (drop) begin
       drop_gray <= drop_next ^ (drop_next >> 1);
+    end
+  end
+
+  // out of reset, for the drop count's crossing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= 1'b1;
     end
   end
 

@@ -32,6 +32,7 @@ module output_unit
   input  logic                   release_ready,
 
   input  logic                   credit_pulse,
+  input  logic                   begun_toggle,
   output logic                   eg_write,
   output logic [65:0]            eg_word,
   input  logic                   eg_room,
@@ -343,6 +344,52 @@ module output_unit
   assign drain_start = ~drain_active & credit_nonzero & (|slot_is_ready);
   assign drain_start_slot = oldest & {SLOTS{drain_start}};
 
+  // slices whose credit is taken and whose first nibble has not left the pins. the receiving card
+  // returns no credit for such a slice, so the credit of each is given back when a core reset or
+  // bist ends. by then the egress has been held in reset for most of the reset, and every begun
+  // toggle from before has passed the synchronizer.
+  logic       begun_level;
+  logic       begun_reference;
+  logic       begun_pulse;
+  logic       credit_taken;
+  logic       datapath_running;
+  logic       datapath_release;
+  logic [1:0] unbegun;
+  logic [1:0] give_back;
+  logic [9:0] credit_sum;
+
+  synchronizer #(
+    .WIDTH (1)
+  ) u_begun_sync (
+    .clk   (clk),
+    .rst_n (credit_rst_n),
+    .d     (begun_toggle),
+    .q     (begun_level)
+  );
+
+  // the datapath reset is read as a level here, since it asserts and releases on clk
+  assign begun_pulse = begun_level ^ begun_reference;
+  assign credit_taken = drain_start & rst_n;
+  assign datapath_release = rst_n & ~datapath_running;
+  assign give_back = datapath_release ? unbegun : 2'd0;
+  assign credit_sum = {2'b00, credit_count} + 10'(credit_pulse) + 10'(give_back) - 10'(credit_taken);
+
+  always_ff @(posedge clk or negedge credit_rst_n) begin
+    if (!credit_rst_n) begin
+      begun_reference <= 1'b0;
+      datapath_running <= 1'b0;
+      unbegun <= '0;
+    end else begin
+      begun_reference <= begun_level;
+      datapath_running <= rst_n;
+      if (datapath_release) begin
+        unbegun <= '0;
+      end else begin
+        unbegun <= unbegun + 2'(credit_taken) - 2'(begun_pulse & (unbegun != 2'd0));
+      end
+    end
+  end
+
   // the count is held at zero through a link reset and takes credit_init in the first cycle after it
   always_ff @(posedge clk or negedge credit_rst_n) begin
     if (!credit_rst_n) begin
@@ -351,10 +398,8 @@ module output_unit
     end else if (!credit_loaded) begin
       credit_count <= credit_init;
       credit_loaded <= 1'b1;
-    end else if (credit_pulse && !drain_start && !(&credit_count)) begin
-      credit_count <= credit_count + 1'b1;
-    end else if (drain_start && !credit_pulse) begin
-      credit_count <= credit_count - 1'b1;
+    end else begin
+      credit_count <= (credit_sum > 10'd255) ? 8'd255 : credit_sum[7:0];
     end
   end
 
@@ -392,6 +437,7 @@ module output_unit
   logic [2:0]      flight_valid;
   logic [2:0]      flight_head;
   logic [2:0]      flight_last;
+  logic [2:0]      flight_first;
   logic            retire;
 
   logic            bank_write_valid;
@@ -498,18 +544,21 @@ module output_unit
       flight_valid <= '0;
       flight_head <= '0;
       flight_last <= '0;
+      flight_first <= '0;
       retire <= 1'b0;
       in_flight <= '0;
     end else if (!credit_loaded) begin
       flight_valid <= '0;
       flight_head <= '0;
       flight_last <= '0;
+      flight_first <= '0;
       retire <= 1'b0;
       in_flight <= '0;
     end else begin
       flight_valid <= {flight_valid[1:0], issue};
       flight_head <= {flight_head[1:0], head_issue};
       flight_last <= {flight_last[1:0], issue_last};
+      flight_first <= {flight_first[1:0], head_issue & (drain_fragment == 2'd0)};
       retire <= flight_valid[2];
       in_flight <= in_flight + 2'(issue) - 2'(retire);
     end
@@ -591,7 +640,7 @@ module output_unit
   // egress words
   assign eg_write = flight_valid[2];
   assign eg_word = flight_head[2] ?
-                   {KIND_HEAD, 31'd0, head_invert, slot_slice[drain_slot], head_source, head_length} :
+                   {KIND_HEAD, 30'd0, flight_first[2], head_invert, slot_slice[drain_slot], head_source, head_length} :
                    {KIND_DATA, read_data[drain_slot[0]]};
   assign slice_pulse = |slot_sent;
   assign timeout_pulse = |(slot_sent & slot_timed_out);
@@ -599,6 +648,7 @@ module output_unit
   // drain checks
   assert property (@(posedge clk) !(drain_active && !slot_is_draining[drain_slot]));
   assert property (@(posedge clk) !(drain_start && (credit_count == '0)));
+  assert property (@(posedge clk) !(credit_taken && (unbegun == 2'd3)));
   assert property (@(posedge clk) !(drain_start && drain_active));
   assert property (@(posedge clk) !(head_issue && (flight_head[0] || flight_head[1])));
   assert property (@(posedge clk) !(drain_end && (!last_fragment || (phase != FINISH))));

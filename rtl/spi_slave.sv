@@ -99,9 +99,11 @@ module spi_slave
     end
   end
 
-  // a snapshot that has not been acknowledged by the 12th edge is never sent
-  always_ff @(posedge clk or negedge frame_rst_n) begin
-    if (!frame_rst_n) begin
+  // a snapshot that has not been acknowledged by the 12th edge is never sent. rst_spi_n clears
+  // the spi end of the handshake at once and the core end a few clk_core cycles later, so a
+  // reply that meets the spi reset is never sent either.
+  always_ff @(posedge clk or negedge miso_rst_n) begin
+    if (!miso_rst_n) begin
       reply_valid <= 1'b0;
     end else if (load_edge) begin
       reply_valid <= read_ready;

@@ -21,6 +21,7 @@ module status
   input  logic [INPUTS-1:0]                    error_pulse,
   input  logic [INPUTS-1:0]                    late_pulse,
   input  logic [INPUTS-1:0][3:0]               drop_gray,
+  input  logic [INPUTS-1:0]                    drop_active,
   input  logic [OUTPUTS-1:0]                   slice_pulse,
   input  logic [OUTPUTS-1:0]                   timeout_pulse,
   input  logic [OUTPUTS-1:0][CREDIT_BITS-1:0]  credit_count,
@@ -114,28 +115,43 @@ module status
 
   // drop counts from the ingress domains
   logic [INPUTS-1:0][3:0] drop_gray_sync;
+  logic [INPUTS-1:0][3:0] drop_gray_held;
+  logic [INPUTS-1:0]      drop_active_sync;
+  logic [INPUTS-1:0]      drop_active_held;
   logic [INPUTS-1:0][3:0] drop_count;
   logic [INPUTS-1:0][3:0] drop_reference;
   logic [INPUTS-1:0]      drop_pulse;
 
   for (genvar i = 0; i < INPUTS; i++) begin : g_drop
     synchronizer #(
-      .WIDTH (4)
+      .WIDTH (5)
     ) u_sync (
       .clk   (clk),
       .rst_n (rst_n),
-      .d     (drop_gray[i]),
-      .q     (drop_gray_sync[i])
+      .d     ({drop_active[i], drop_gray[i]}),
+      .q     ({drop_active_sync[i], drop_gray_sync[i]})
     );
 
-    assign drop_count[i][3] = drop_gray_sync[i][3];
-    assign drop_count[i][2] = ^drop_gray_sync[i][3:2];
-    assign drop_count[i][1] = ^drop_gray_sync[i][3:1];
-    assign drop_count[i][0] = ^drop_gray_sync[i][3:0];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drop_gray_held[i] <= '0;
+        drop_active_held[i] <= 1'b0;
+      end else begin
+        drop_gray_held[i] <= drop_gray_sync[i];
+        drop_active_held[i] <= drop_active_sync[i];
+      end
+    end
 
-    // between two samples the ingress count can only step by one, so any
-    // other change is a link or core reset clearing it and is not counted
-    assign drop_pulse[i] = (drop_count[i] == drop_reference[i] + 4'd1);
+    assign drop_count[i][3] = drop_gray_held[i][3];
+    assign drop_count[i][2] = ^drop_gray_held[i][3:2];
+    assign drop_count[i][1] = ^drop_gray_held[i][3:1];
+    assign drop_count[i][0] = ^drop_gray_held[i][3:0];
+
+    // an ingress reset clears the count and the active flag at one instant, and can leave a
+    // sample with only some bits cleared. the count is used one register after the flag, so
+    // such a sample is never counted, and neither is the step of a count cleared from 15.
+    assign drop_pulse[i] = drop_active_sync[i] & drop_active_held[i]
+                         & (drop_count[i] == drop_reference[i] + 4'd1);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -202,43 +218,50 @@ module status
   end
 
   // read snapshot
+  // the handshake and the snapshot are reset with the spi side, by rst_spi_n only, so that a
+  // core reset cannot leave the pair out of step. the request is taken one stage late, so that
+  // a core reset released before the 8th edge has left the synchronizer by the snapshot.
   logic read_toggle_sync;
+  logic read_toggle_delayed;
   logic read_request;
   logic read_clock;
+  logic read_gate_open;
 
   synchronizer #(
     .WIDTH (1)
   ) u_read_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (config_rst_n),
     .d     (read_toggle),
     .q     (read_toggle_sync)
   );
 
-  // the acknowledge is the edge detector's reference, so it follows the
-  // request level and a reset on either side cannot leave the pair out of step
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge config_rst_n) begin
+    if (!config_rst_n) begin
+      read_toggle_delayed <= 1'b0;
       read_ack_toggle <= 1'b0;
     end else begin
-      read_ack_toggle <= read_toggle_sync;
+      read_toggle_delayed <= read_toggle_sync;
+      read_ack_toggle <= read_toggle_delayed;
     end
   end
 
-  assign read_request = read_toggle_sync ^ read_ack_toggle;
+  assign read_request = read_toggle_delayed ^ read_ack_toggle;
+  assign read_gate_open = test_enable | ~config_rst_n;
 
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_request),
-    .test_enable (core_gate_open),
+    .test_enable (read_gate_open),
     .gated_clk   (read_clock)
   );
 
-  always_ff @(posedge read_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  // a read during the core reset returns zero
+  always_ff @(posedge read_clock or negedge config_rst_n) begin
+    if (!config_rst_n) begin
       read_data <= '0;
     end else begin
-      read_data <= register_value;
+      read_data <= rst_n ? register_value : '0;
     end
   end
 

@@ -57,8 +57,8 @@ reason = "credit returns are asynchronous toggles from the receiver, one credit 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.g_input[*].u_fifo.rd_gray", "u_core.g_input[*].u_fifo.wr_gray", "u_core.g_input[*].u_ingress.drop_binary", "u_core.g_input[*].u_ingress.drop_gray", "u_core.g_output[*].u_fifo.rd_gray", "u_core.g_output[*].u_fifo.wr_gray", "u_core.u_clock_reset.u_core_datapath_reset.stage2", "u_core.u_spi_slave.bist_toggle", "u_core.u_spi_slave.config_toggle", "u_core.u_spi_slave.read_toggle", "u_core.u_status.read_ack_toggle"]
-reason = "Gray-coded FIFO pointers and drop counts, and single-bit toggles and levels that change once per handshake"
+from = ["u_core.g_input[*].u_fifo.rd_gray", "u_core.g_input[*].u_fifo.wr_gray", "u_core.g_input[*].u_ingress.active", "u_core.g_input[*].u_ingress.drop_binary", "u_core.g_input[*].u_ingress.drop_gray", "u_core.g_output[*].u_egress.begun_toggle", "u_core.g_output[*].u_fifo.rd_gray", "u_core.g_output[*].u_fifo.wr_gray", "u_core.u_clock_reset.u_core_datapath_reset.stage2", "u_core.u_spi_slave.bist_toggle", "u_core.u_spi_slave.config_toggle", "u_core.u_spi_slave.read_toggle", "u_core.u_status.read_ack_toggle"]
+reason = "Gray-coded FIFO pointers and drop counts with the active flag that masks them, and single-bit toggles and levels that change once per handshake or once per slice"
 
 [[crossing]]
 scheme = "reset"
@@ -78,8 +78,8 @@ reason = "reset pad, asserted asynchronously and released through two stages"
 scheme = "reset"
 modes = ["func", "mbist"]
 from = ["rst_core_n"]
-to = ["u_core.u_clock_reset.u_core_datapath_reset.stage1", "u_core.u_clock_reset.u_core_datapath_reset.stage2", "u_core.u_clock_reset.u_core_reset.stage1", "u_core.u_clock_reset.u_core_reset.stage2"]
-reason = "reset pad, asserted asynchronously and released through two stages"
+to = ["u_core.u_clock_reset.u_core_datapath_reset.stage1", "u_core.u_clock_reset.u_core_reset.stage1"]
+reason = "reset pad, asserted and released on clk_core through two stages, so that no register of another reset domain in clk_core sees an asynchronous clear"
 
 [[crossing]]
 scheme = "reset"
@@ -92,7 +92,7 @@ reason = "reset pad, asserted asynchronously and released through two stages"
 scheme = "reset"
 modes = ["func", "mbist"]
 from = ["rst_link_n"]
-to = ["u_core.u_clock_reset.g_in_reset[*].u_in_reset.stage1", "u_core.u_clock_reset.g_in_reset[*].u_in_reset.stage2", "u_core.u_clock_reset.u_link_reset.stage1", "u_core.u_clock_reset.u_link_reset.stage2"]
+to = ["u_core.u_clock_reset.g_in_reset[*].u_in_reset.stage1", "u_core.u_clock_reset.g_in_reset[*].u_in_reset.stage2", "u_core.u_clock_reset.u_link_reset.stage1", "u_core.u_clock_reset.u_link_reset.stage2", "u_core.u_clock_reset.u_link_credit_reset.stage1", "u_core.u_clock_reset.u_link_credit_reset.stage2"]
 reason = "reset pad, asserted asynchronously and released through two stages"
 
 [[crossing]]

@@ -49,6 +49,7 @@ package daphnite_model;
     logic [7:0] source;
     logic [7:0] length;
     byte unsigned payload[$];
+    logic [3:0] trailing_nibbles[$];
     logic [15:0] crc;
     bit crc_error = 0;
     bit late = 0;
@@ -76,8 +77,24 @@ package daphnite_model;
       crc = crc16(bytes);
     endfunction
 
+    // whole bytes received, a pair of trailing nibbles making one more
+    function byte_queue_t received_bytes();
+      byte_queue_t bytes = payload;
+      for (int k = 0; k + 1 < trailing_nibbles.size(); k += 2)
+        bytes.push_back({trailing_nibbles[k], trailing_nibbles[k + 1]});
+      return bytes;
+    endfunction
+
+    function byte_queue_t stored_bytes();
+      byte_queue_t bytes = received_bytes();
+      if (bytes.size() > MAX_PAYLOAD)
+        bytes = bytes[0:MAX_PAYLOAD - 1];
+      return bytes;
+    endfunction
+
     function bit length_error();
-      return length == 0 || length > MAX_PAYLOAD || payload.size() != length;
+      return length == 0 || length > MAX_PAYLOAD || received_bytes().size() != length
+             || trailing_nibbles.size() % 2 != 0;
     endfunction
 
     // a sender that renumbers the fragment computes its crc over the new number
@@ -111,6 +128,8 @@ package daphnite_model;
         result.push_back(bytes[k][7:4]);
         result.push_back(bytes[k][3:0]);
       end
+      foreach (trailing_nibbles[k])
+        result.push_back(trailing_nibbles[k]);
       result.push_back(crc[15:12]);
       result.push_back(crc[11:8]);
       result.push_back(crc[7:4]);
@@ -351,11 +370,13 @@ package daphnite_model;
         if (!tolerated)
           fail($sformatf("output %0d: malformed frame of %0d nibbles", output_index, f.nibbles.size()));
 
-        // a cut first fragment still cost the chip a credit
-        if (count == 0 && f.nibbles.size() >= 4) begin
+        // the receiver counts a slice from its first nibble, so a first fragment cut after a single
+        // nibble still takes a buffer and returns a credit
+        if (count == 0) begin
           downstream.slice_started(output_index);
           downstream.slice_ended(output_index);
-          abandoned.push_back({f.nibbles[0], f.nibbles[1], f.nibbles[2], f.nibbles[3]});
+          if (f.nibbles.size() >= 4)
+            abandoned.push_back({f.nibbles[0], f.nibbles[1], f.nibbles[2], f.nibbles[3]});
         end
         abandon(1);
         return null;
@@ -515,10 +536,11 @@ package daphnite_model;
     endfunction
 
     function bit same_payload(egress_fragment e, fragment f, int count);
-      if (e.payload.size() != count || f.payload.size() < count)
+      byte_queue_t stored = f.stored_bytes();
+      if (e.payload.size() != count || stored.size() < count)
         return 0;
       for (int k = 0; k < count; k++)
-        if (e.payload[k] != f.payload[k])
+        if (e.payload[k] != stored[k])
           return 0;
       return 1;
     endfunction
@@ -535,6 +557,7 @@ package daphnite_model;
       bit intact;
       bit bad;
       bit cut;
+      int stored;
       if (e.slice != record.number) begin
         fail($sformatf("%s: carries slice number %04h", where, e.slice));
         return;
@@ -548,17 +571,18 @@ package daphnite_model;
         fail($sformatf("%s: %s delivered but no fragment was kept", where, e.describe()));
         return;
       end
+      stored = f.stored_bytes().size();
       intact = e.source == f.source && e.length == f.length && e.crc_state == CRC_VALID
                && !f.any_error() && same_payload(e, f, f.length);
       bad = e.source == f.source && e.crc_state == CRC_INVERTED && f.any_error()
-            && e.length == f.payload.size() && same_payload(e, f, f.payload.size());
-      cut = e.source == f.source && e.crc_state == CRC_INVERTED && e.length <= f.payload.size()
+            && e.length == stored && same_payload(e, f, stored);
+      cut = e.source == f.source && e.crc_state == CRC_INVERTED && e.length <= stored
             && same_payload(e, f, e.length);
       case (want)
         EXPECT_INTACT: if (!intact && !(is_loose && cut_allowed && cut))
           fail($sformatf("%s: expected intact, got %s", where, e.describe()));
         EXPECT_BAD: if (!bad && !(is_loose && cut_allowed && cut))
-          fail($sformatf("%s: expected %0d stored bytes with inverted CRC, got %s", where, f.payload.size(), e.describe()));
+          fail($sformatf("%s: expected %0d stored bytes with inverted CRC, got %s", where, stored, e.describe()));
         EXPECT_MISSING: if (!(is_loose && (intact || bad || (cut_allowed && cut))))
           fail($sformatf("%s: expected missing, got %s", where, e.describe()));
         default: ;
