@@ -84,7 +84,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     exit 1
   fi
 
-  # met with the plan's margins ends the rounds; the last round must at least meet timing
+  # met with the plan's margins ends the rounds
   if [ "$egress" -eq 0 ] && echo "$checks" | awk '$4 < 0.1 || $6 < 0.05 || $8 > 0 { short = 1 } END { exit short }'; then
     echo "eco: met with margin after round $round at $(date +%T)"
     cp "$input" "$output"
@@ -96,9 +96,8 @@ if [ "$egress" -ne 0 ]; then
   exit 1
 fi
 if echo "$checks" | awk '$4 < 0 || $6 < 0 || $8 > 0 { missed = 1 } END { exit missed }'; then
-  echo "eco: met after $ECO_ROUNDS rounds, short of the 0.1 ns setup or 0.05 ns hold margin"
-  cp "$input" "$output"
-  exit 0
+  echo "eco: timing met after $ECO_ROUNDS rounds but short of the 0.1 ns setup or 0.05 ns hold margin that fill and antenna repair may take" >&2
+  exit 1
 fi
 echo "eco: timing or design rules still missed after $ECO_ROUNDS rounds" >&2
 exit 1

@@ -91,7 +91,7 @@ slew and capacitance misses off the pad pins)::
 
 The plan's margins before fill and antenna repair (setup +0.1 ns, hold
 +0.05 ns) were met on the ECO's own extraction. Sign-off's worst slack
-per mode, on the final GDS:
+per mode, on its extraction of the final database (6_final.odb, without the fill):
 
 .. list-table::
    :header-rows: 1

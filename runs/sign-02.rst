@@ -113,7 +113,8 @@ The plan's margins before fill and antenna repair (setup +0.1 ns, hold
 ``flow/sdc/flow.sdc``, which leaves the egress outputs out of the flow's
 timing (sign-off times them from ``func.sdc`` against their forwarded
 clocks), so its func setup (+0.108 ns) does not show the miss below.
-Sign-off's worst slack per mode, on the final GDS:
+Sign-off's worst slack per mode, on its extraction of the final database
+(6_final.odb, without the fill):
 
 .. list-table::
    :header-rows: 1

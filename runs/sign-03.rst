@@ -61,7 +61,7 @@ gives the egress-01 "after" figures: eg0_data[0] +0.26, eg2_data[0]
 +0.25, eg2_data[1] +0.31 ns setup; fast hold of the four lines +0.21 to
 +0.29 ns. The worst egress setup at the tree stage is eg3_data[3] at
 +0.09 ns, one of the lines the edit does not touch (sign-02: +0.09 at the
-tree stage, +0.028 on the final GDS).
+tree stage, +0.028 on the sign-off extraction of 6_final.odb).
 
 The ECO rounds, from the stage log (setup at the slow corner and hold at
 the fast one, on the extraction of each round's own route; rules counts
@@ -154,7 +154,7 @@ thread, reporting the 20 egress ports only::
                        eg3_frame +0.22, every other egress output +0.23 or more
 
 So the shorter second stage moved eg2_data[1] from sign-02's -0.088 ns
-(sign-off, final GDS) to +0.15 ns on this probe, and the four lines keep
+(sign-off, extraction of 6_final.odb) to +0.15 ns on this probe, and the four lines keep
 at least +0.19 ns of fast hold. eg3_data[3] at +0.03 ns is the thinnest
 egress output and carries no edit. These figures come from the ECO
 database before fill, final repair and the sign-off extraction, and

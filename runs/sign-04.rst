@@ -131,10 +131,12 @@ The plan's margins before fill and antenna repair (setup +0.1 ns, hold
 +0.05 ns) were met on the ECO's own extraction after round 3. The ECO's
 own report reads ``flow/sdc/flow.sdc``, which leaves the egress outputs
 out (sign-off times them from ``func.sdc`` against their forwarded clocks),
-so the +0.194 ns does not cover them; on the final GDS the thinnest egress
-output has +0.028 ns (below).
+so the +0.194 ns does not cover them. On the sign-off extraction of the
+final database (6_final.odb, which holds no fill) the thinnest egress
+output has +0.028 ns (below). No timing was run with the fill in.
 
-Sign-off's worst slack per mode on the final GDS (setup includes the
+Sign-off's worst slack per mode on its extraction of 6_final.odb, without
+the fill (setup includes the
 output checks, hold the output hold checks):
 
 .. list-table::
