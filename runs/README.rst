@@ -584,3 +584,47 @@ The records:
   repeated the working runs exactly up to the ECO, where it was stopped.
 - ``trial-synthesis.rst``: cell counts for N = 4, 6 and 8, and the choice
   of N = 4.
+
+Trial scripts and patches
+-------------------------
+
+The scripts and patches of trials that the flow no longer needs are kept
+here, outside the build and CI. Each runs at the commit that added it, on
+that commit's flow and databases. The edits of ``egress-00.tcl``,
+``egress-01.tcl`` and ``egress-02.tcl`` are part of the flow's tree-stage
+edits since then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - File
+     - Commit
+     - What it does
+   * - ``inc-02.patch``
+     - 1ea76a1
+     - ECO route of the changed nets only, with the clock nets' rule kept
+   * - ``cts-03-gates.tcl``
+     - 4df47ae
+     - moves clock gates up their tree on the tree database
+   * - ``egress-00.tcl``
+     - 5e78015
+     - places the first egress delay cell beside the second
+   * - ``egress-01.tcl``
+     - 636e1b9
+     - shorter second delay stage on the four egress data lines
+   * - ``egress-02.tcl``
+     - 1d3a3bf
+     - pad drivers and delay stages beside their loads at the tree stage
+   * - ``sram-inputs.tcl``
+     - a62346e
+     - report of slew, driver and driver distance at every SRAM input
+   * - ``tree_power.tcl``
+     - 5684e8a
+     - clock power of the tree stage by buffer type
+   * - ``egress-leaves.tcl``
+     - 3c28ec0
+     - clock arrival at each egress group's registers
+   * - ``cts-05-clones.patch``
+     - f7e5e64
+     - clock-gate copies of at most seven registers, not taken
