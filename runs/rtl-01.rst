@@ -115,9 +115,10 @@ Bench
    * - runs passing
      - 12 of 12, without the new tests
      - 12 of 12
-   * - rtl_simulation_s, alone at one thread
-     - 32.9
-     - 36.3 (measured with the tests on the unmended RTL)
+   * - rtl_simulation_s
+     - 32.9 (one thread)
+     - 36.3 with the new tests on the RTL before the mends (one thread),
+       37.3 on the mended RTL (three threads beside a 14-thread flow run)
    * - simulated time, errors / reset_core / reset_link / latency
      - 257 / 266 / 203 / 52 us
      - 258 / 285 / 279 / 147 us
