@@ -5,10 +5,11 @@ Own checks
 ----------
 
 The sign-off command measures timing, layout, power and drop at its own
-settings. Four project scripts cover what it does not: the reach of the
+settings. Five project scripts cover what it does not: the reach of the
 spare cells, the utilization against the floorplan's start, the drop of the
-full-rate workload at 1.25 times, and the antennas that the kit's deck
-misses. They read the flow's results and are run from the top Makefile.
+full-rate workload at 1.25 times, the antennas that the kit's deck misses,
+and the timing of the layout with its metal fill. They read the flow's
+results and are run from the top Makefile.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +36,15 @@ misses. They read the flow's results and are run from the top Makefile.
    * - ``antenna-strict``
      - ``scripts/antenna_strict.sh`` on 6_final.gds
      - the strict deck reports any violation with a metal ratio over 220
+   * - ``fill-timing``
+     - ``scripts/fill_timing.sh`` (``fill_shapes.py`` in KLayout,
+       ``fill_extract.tcl`` and ``fill_timing.tcl`` in openroad) on
+       6_final.odb and the fill of 6_final.gds
+     - a setup or hold slack of any mode at the slow or fast corner is
+       negative with or without the fill, a metal layer holds no fill, or
+       the fill leaves the extracted capacitance unchanged
    * - ``own-checks``
-     - all four
+     - all five
      - any of them fails
 
 Each script prints one line that starts with PASS and gives its figure, or

@@ -1182,7 +1182,10 @@ variation is 5% early and late.
      - set_max_delay of at most one core period, which bounds the skew
        between Gray pointer bits and the credit latency
    * - margin before fill and antenna repair
-     - 0.1 ns setup and 0.05 ns hold, rechecked after them
+     - 0.1 ns setup and 0.05 ns hold on the ECO's extraction, rechecked
+       after them by the fill-timing check of the Own checks document,
+       which extracts the final database with the fill of the final GDS on
+       a grounded net and times every mode at the slow and fast corners
 
 The egress window needs a fixed delay in front of the data and strobe pads.
 The output pad rises more slowly than it falls (1.065 against 0.815 ns at

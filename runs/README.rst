@@ -584,6 +584,14 @@ The records:
   repeated the working runs exactly up to the ECO, where it was stopped.
 - ``trial-synthesis.rst``: cell counts for N = 4, 6 and 8, and the choice
   of N = 4.
+- ``rtl-01.rst``: five RTL repairs (odd payload nibbles, a read across a
+  core-reset release, a head caught by a link reset, credits of drains cut
+  by a core reset or BIST, the core reset's assertion), each test's failure
+  before its repair, and the bench after them.
+- ``fill-01.rst``: the fill-timing check on the first route of the
+  repaired RTL, before the ECO; the fill raises extracted capacitance by
+  14.6% and costs the worst functional setup 0.534 ns; five antenna repair
+  passes in detailed routing, each leaving one violation.
 
 Trial scripts and patches
 -------------------------

@@ -1,5 +1,5 @@
 # own checks on the flow's results, after the latest stage that exists
-.PHONY: own-checks spare-distance utilization ir-workload antenna-strict
+.PHONY: own-checks spare-distance utilization ir-workload antenna-strict fill-timing
 
 CHECKS_WORK = $(PROJECT_DIR)/build/checks
 CHECKS_ODB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
@@ -11,7 +11,7 @@ CHECKS_GDS = $(FLOW_RESULTS)/6_final.gds
 # every check runs, and the target fails if any did
 own-checks:
 	@status=0; \
-	for check in spare-distance utilization ir-workload antenna-strict; do \
+	for check in spare-distance utilization ir-workload antenna-strict fill-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -30,3 +30,8 @@ ir-workload:
 # the strict deck can take over half an hour on the whole die
 antenna-strict:
 	$(PROJECT_DIR)/scripts/antenna_strict.sh $(CHECKS_GDS) daphnite $(CHECKS_WORK)/antenna
+
+# the routed database with the fill of the final layout, every mode at the slow and fast corners
+fill-timing:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(PROJECT_DIR)/scripts/fill_timing.sh \
+	  $(FLOW_RESULTS)/6_final.odb $(CHECKS_GDS) $(CHECKS_WORK)/fill $(NUM_CORES)
