@@ -57,8 +57,9 @@ clk_core. The core domain is clocked from the pad directly. No other clock
 is used, and clk_link, spi_sclk and the ingress clocks are ignored.
 
 Every reset synchronizer is bypassed, so each reset pad drives its flip-flops
-directly and asynchronously. The synchronized link and SPI resets seen by
-the core follow rst_link_n and rst_spi_n, the FIFO core-side reset follows
+directly and asynchronously. The core resets, which outside test mode
+assert on clk_core, and the synchronized link and SPI resets seen by the
+core follow rst_core_n, rst_link_n and rst_spi_n, the FIFO core-side reset follows
 rst_core_n and rst_link_n, and the SPI transfer state follows rst_spi_n in
 place of spi_cs_n. The tester must hold the three reset pads high for the
 whole of shift. In capture it may hold them high or pulse them low to test
