@@ -781,7 +781,9 @@ ring. It also tops up Metal2 to Metal5 in 100 um tiles under 35%, since the
 kit's fixed fill grid misses the narrow gaps between routes and left 22
 windows of 800 um short on the first routed layout. On that layout the
 kit's density deck then passed every rule (Activ 42%, GatPoly 18%, Metal2
-to Metal5 41 to 56%).
+to Metal5 41 to 56%). The timing of the layout with this fill is
+checked by ``make fill-timing`` (Daphnite-EBR own checks, Timing with
+metal fill).
 
 Flow settings
 -------------

@@ -234,6 +234,91 @@ joined at that layer. A metal ratio up to 220 against the rule's 200 may
 stand, so the copy's Ant.b ratio is raised to 220, and any marker that
 remains fails the check. A run on the whole die can take over half an hour.
 
+Timing with metal fill
+~~~~~~~~~~~~~~~~~~~~~~
+
+The metal fill is drawn into 6_final.gds after 6_final.odb is written: the
+kit's ``filler.py`` on Metal1 to Metal5, TopMetal1 and TopMetal2, then
+``flow/gds_fill.py`` on Metal2 to Metal5. Sign-off extracts 6_final.odb,
+which holds none of it. The timing budgets keep 0.1 ns of setup and
+0.05 ns of hold for the fill and the antenna repair, and timing must hold
+once both are in (Daphnite-EBR design specification, Timing budgets). The
+antenna diodes are in the database, so every timing of 6_final.odb
+includes them, and this check adds the fill.
+
+``fill_shapes.py`` reads the fill datatype (22) of the seven metals from
+the top cell of the GDS and from the cells placed in it that hold nothing
+but fill. Fill inside standard cells, pads and SRAMs is left out, because
+their abstracts stand for them in the database. ``fill_extract.tcl``
+extracts 6_final.odb twice, as it is and with the fill added, with the
+kit's OpenRCX rules and the via resistance of the sign-off extraction
+(20 ohm a cut on Via1 to Via4, 4 on TopVia1, 2.2 on TopVia2). The
+database file is not changed.
+
+OpenRCX counts a shape as a neighbour of a wire only when the shape
+belongs to a power or ground net. The 1,354,521 fill boxes of the current
+design, added in four forms to its final database (built without the ECO),
+gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Fill in the database as
+     - Capacitance of 56,322 nets
+     - Nets changed
+   * - nothing
+     - 565.33 pF
+     - --
+   * - dbFill
+     - 565.33 pF
+     - 0
+   * - obstructions
+     - 565.33 pF
+     - 0
+   * - wires of a special net of signal type
+     - 565.33 pF
+     - 0
+   * - wires of a special net of ground type
+     - 648.11 pF (+14.6%)
+     - 56,128
+
+The fill is therefore added as the wires of a ground net of its own
+(``fill_shapes``), and the coupling of a wire to it counts as capacitance
+to ground. In silicon the fill floats, so this overstates the load of a
+wire beside it, and the timing without fill is the other bound. Both must
+be met. GatPoly is a masterslice layer in the kit's LEF, which OpenRCX does
+not extract, so the GatPoly and Activ fill is not counted. It lies under
+Metal1, and signals are routed from Metal2 up.
+
+Each mode of the sign-off configuration (func, mbist, shift and capture,
+with their SDC files) is timed at the slow and the fast corner on each
+extraction, one mode, corner and extraction to an openroad session, since
+with both corners loaded the fast view takes the slow delays. The corners
+use the libraries of ``flow/sta_load.tcl`` and its wire capacitance scaled
+by 1.12 (slow) and 0.88 (fast). Recovery, removal and clock gating checks
+are on, as in sign-off. Each of the 20 egress outputs must have a setup and
+a hold path. In func and mbist these are timed against the forwarded clocks
+eg0_clk to eg3_clk, and in shift and capture against clk_core. The 16
+sessions run ``NUM_CORES`` at a time with one thread each.
+
+The check prints the fill boxes of each layer, the total capacitance with
+and without fill and that of the five largest nets, then one line for each
+mode and corner, as on that database::
+
+   fill-timing: mode     corner            setup             hold     egress setup      egress hold
+   fill-timing: func     slow   -1.283 (-0.749)  +0.106 (+0.150)  +0.052 (+0.139)  +1.161 (+1.143)
+
+Each figure is the worst slack in ns with the fill, followed by the slack
+without it. The check fails when any of these is negative, when one of the
+seven metals holds no fill, when the fill does not raise the total
+capacitance, or when the count of drivers that the extraction leaves
+unannotated differs between the two. Reading the fill and each
+extraction are limited to one hour, and each timing session to 40 minutes.
+Logs and the four corner SPEF files go to ``build/checks/fill``. A run
+takes 5 to 6 minutes at four threads, of which the extraction with fill
+takes 3.
+
 Failing inputs
 ~~~~~~~~~~~~~~
 
@@ -259,3 +344,9 @@ databases.
    * - ``mbist_pass_stuck.py``
      - copies a netlist with the D input of one BIST pass flip-flop tied to
        0 (``--bit``, 3 by default), for ``MBIST_NETLIST``
+   * - ``fill_removed.py``
+     - copies a GDS with the fill datatype of the metals cleared, or of
+       the layers in ``-rd layers=126,134`` only. Given as ``CHECKS_GDS``
+       to ``make fill-timing``, the copy of a filled 6_final.gds stops the
+       check at its first metal without fill (``holds no Metal1 fill``,
+       and ``holds no TopMetal1 fill`` with the two top metals cleared)

@@ -62,6 +62,7 @@ for layer in Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2; do
 done
 
 # nominal extraction without and with the fill, side by side
+rm -f "$work"/*.spef
 env FILL_ODB="$database" FILL_SPEF="$work/plain.spef" \
   timeout $extract_limit_s openroad -no_init -exit "$scripts/fill_extract.tcl" >"$work/extract_plain.log" 2>&1 &
 [ "$threads" -gt 1 ] || wait
@@ -197,7 +198,8 @@ for mode in modes:
 for problem in problems:
     print(f"fill-timing: {problem}")
 if problems:
-    fail(f"{sum(1 for problem in problems if not problem.startswith(' '))} timing sessions gave no result")
+    failed = sum(1 for problem in problems if not problem.startswith(" "))
+    fail(f"{failed} of {len(modes) * len(corners) * len(extractions)} timing sessions gave no result")
 
 print("fill-timing: worst slack (ns) with fill, without fill in parentheses")
 print("fill-timing: %-8s %-5s" % ("mode", "corner") + "".join(f" {kind:>16}" for kind in kinds))

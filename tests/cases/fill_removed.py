@@ -14,12 +14,15 @@ layers = [int(number) for number in globals().get("layers", "8,10,30,50,67,126,1
 
 layout = pya.Layout()
 layout.read(source)
+top = layout.top_cells()[0]
 removed = 0
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.datatype == 22 and info.layer in layers:
-        for cell in layout.each_cell():
-            removed += cell.shapes(index).size()
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            removed += 1
+            shapes.next()
         layout.clear_layer(index)
 layout.write(target)
 print(f"fill_removed: {removed} fill shapes taken off layers {','.join(map(str, layers))}, wrote {target}")
