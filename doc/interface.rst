@@ -165,8 +165,10 @@ nibbles are ``6 4 8 F``.
 An ingress sender must hold the strobe low for at least two cycles between
 fragments. At full rate a link sends maximum-length fragments with exactly
 two idle cycles, which is one fragment every 270 link cycles. The egress
-holds the strobe low for exactly one cycle between fragments and between
-slices whenever it has a complete slice and credit. A full-rate slice
+holds the strobe low for exactly one cycle between fragments, and between
+slices when the next slice has ended at the ingress pins, or timed out, and
+has credit 1 us before the last nibble of the previous one; otherwise the
+gap between slices is one cycle or more. A full-rate slice
 therefore takes 4 x 269 = 1,076 link cycles on an egress link against
 1,080 on the ingress side.
 
@@ -246,7 +248,8 @@ with its stored bytes and an inverted CRC and counted in IN_ERRORS.
        of nibbles (the last nibble is not stored)
    * - overflow
      - the FIFO ran short of room during the payload. The rest of the
-       payload is discarded and the fragment ends with the last stored byte.
+       payload is discarded and the fragment ends with the last data word
+       stored, so its stored length is eight bytes per data word written.
 
 At most 128 payload bytes of a fragment are stored. While an ingress unit is
 held in reset it ignores its link. After the reset ends it waits for the
@@ -287,7 +290,8 @@ A new slice goes to an output with a free descriptor. Each output has N
 descriptors, which is the number of slices it can hold. N is 4, and
 figures that depend on it are also given as a function of N. The available
 credit of an output is its credit count less the slices that are assigned
-to it and whose drain has not started. Outputs with a free descriptor and available
+to it and whose drain has not started, a slice that a link reset put back
+counting as not yet drained. Outputs with a free descriptor and available
 credit above zero are preferred. If none exists, every output with a free
 descriptor is a candidate. CONTROL.ASSIGN_MODE then picks one candidate.
 
@@ -377,8 +381,9 @@ leave, no fragment is dropped, and each output sends one slice per 1,080
 ingress link cycles on average. An output needs two descriptors at full
 rate, and a third for up to 948 ns at each slice boundary while the slice
 just drained is held (see `Resets`_). A credit pause of up to (N - 2) x
-10.8 us - 0.95 us (20.6 us at N = 4) on any set of outputs, all four at
-once included, therefore loses nothing. Beyond that, and while no other
+10.8 us - 0.95 us (20.6 us at N = 4), counted from the first nibble of the
+slice that takes the output's last credit, on any set of outputs, all four
+at once included, therefore loses nothing. Beyond that, and while no other
 output has room, heads wait, the ingress FIFOs fill, the fragment then
 arriving is cut with the overflow flag, and the fragments after it are
 dropped whole and counted in IN_DROPS.
@@ -670,9 +675,9 @@ domain and cleared by rst_core_n only, so they survive rst_link_n and BIST.
      - also counted in OUT_SLICES
 
 Once traffic has stopped and every slice has drained, each link i obeys
-IN_FRAGMENTS[i] + IN_DROPS[i] = fragments sent with a complete header
-outside the resets, less those lost from the ingress FIFO at a link reset
-(see `Resets`_), and the sum of OUT_SLICES over the outputs equals the
+IN_FRAGMENTS[i] + IN_DROPS[i] = runs sent outside the resets, those shorter
+than 12 nibbles included, less those lost from the ingress FIFO at a link
+reset (see `Resets`_), and the sum of OUT_SLICES over the outputs equals the
 number of slices opened. A testbench checks the counters against its model
 at such a point.
 
@@ -708,8 +713,8 @@ reset).
      - credit counts and credit edge detection, configuration in the SPI
        registers and the core copy
      - fragments ignored, egI_frame and egI_data 0 within 65 ns of the
-       assertion, SPI reads return 0x0000, SPI writes to the configuration
-       are taken
+       assertion, SPI reads return 0x0000 as given in `Concurrent
+       requests`_, SPI writes to the configuration are taken
    * - rst_link_n
      - the ingress units, egress serializers, both sides of every FIFO and
        the credit counts
@@ -897,9 +902,10 @@ a testbench must accept either.
        third, taken from the fourth on
    * - SPI read
      - read during rst_core_n
-     - returns 0x0000 if rst_core_n is still low 4 clk_core cycles after the
-       8th rising edge, the register value if it rose before the 8th rising
-       edge, either in between
+     - returns 0x0000 if rst_core_n fell before the 8th rising edge and is
+       still low 4 clk_core cycles after it, the register value if it rose
+       before the 8th rising edge or fell 3 clk_core cycles or more after
+       it, either in between
    * - BIST
      - start during traffic
      - the datapath is held as in a core reset for the whole run (see

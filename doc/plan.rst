@@ -742,7 +742,9 @@ At full rate an output holds two slices, one being drained, which takes
 drain also the held one. The other N - 2 descriptors are free. When credits
 pause, the output keeps receiving one slice every 10.8 us and can hold N - 2
 of them, less the time the last drained slot is still held, so a pause of
-up to (N - 2) x 10.8 us - 0.95 us is absorbed, about 20.6 us at N = 4. The
+up to (N - 2) x 10.8 us - 0.95 us is absorbed, about 20.6 us at N = 4,
+counted from the first nibble of the slice that takes the output's last
+credit. The
 figure holds for any set of outputs pausing together, because each output
 absorbs its own share. When only some outputs pause, their available
 credit goes to zero or below, and the assigner sends new slices to the
@@ -926,7 +928,11 @@ after t0 at the latest, five with a late first stage, and sees core_rst_n as
 sampled two edges earlier. A release of rst_core_n before t0 is therefore
 through its synchronizer in time, even with a late first stage, and a read
 returns 0x0000 only if rst_core_n is still low at least three cycles after
-t0, which the Interface specification rounds to four.
+t0, which the Interface specification rounds to four. On the assertion
+side, the edge whose sample the snapshot sees is the second after t0, the
+third with a late first stage, so a fall of rst_core_n three cycles or more
+after t0 reaches the snapshot only after it is taken, and the read returns
+the register value.
 
 No register takes data from registers that another reset clears
 asynchronously, except through a crossing that marks the reset. Inside
