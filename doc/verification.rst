@@ -512,27 +512,33 @@ equivalent by the tool.
      - proof mbist_pass
    * - ``u_core_reset.stage1`` never reset
      - outside test mode the flop's reset input is held high and it samples
-       rst_core_n, so the lost reset changes nothing there. In test mode
-       core_rst_n follows the pad past both stages, so the flop reaches no
-       output except through the scan chain, which the testbench does not
-       shift.
-     - argued, not proved. Proof core_reset covers a synchronizer with its
-       data input tied high, which u_spi_reset and u_link_credit_reset
-       still are.
+       rst_core_n, and in test mode core_rst_n follows the pad, so the lost
+       reset changes nothing while test_mode is held. When rst_core_n falls
+       in test mode and test_mode falls again before the next clk_core edge,
+       the mutant's first stage still holds the 1 of the last edge, and its
+       core_rst_n is high for one clk_core cycle with rst_core_n low. The
+       testbench enters test mode once, with every reset held.
+     - observable, not covered by a test. Proof core_reset_stage1 limits
+       the difference to that cycle.
    * - ``u_scheduler.target_slot`` never reset
      - an input loads it from the assignment when it leaves IDLE, and every
        use (the cut and data writes, the slot timeout) is taken only while
-       the input is OPEN
-     - argued, not proved
+       the input is OPEN or DISCARD. write_slot differs only while
+       write_valid is low, and the output unit uses it only with
+       write_valid.
+     - proof target_slot
    * - ``u_status.g_counter[0].u_gate.test_enable`` stuck at 0
-     - the gate then opens only on its count pulse, which matters only where
-       a counter must be cleared by clock edges, when core_rst_n starts low
-       in a two-state simulation and never falls. core_rst_n now comes from
-       the stages of its synchronizer, which take random values in the
-       random starts of the bench, so it usually falls at the first
-       clk_core edges and clears the counter without a clock. The spi run
-       with ``+verilator+seed+10`` caught it before that change.
-     - argued, not proved
+     - with scan enable low the gate's test enable is high only while
+       core_rst_n is low, when the counter is held clear by its own reset,
+       so only a two-state start in which core_rst_n never falls shows the
+       mutant. With scan enable high (test_mode and spi_mosi high) and
+       rst_core_n released, the RTL's counter 0 counts every clk_core edge
+       and the mutant's only its heads, and a read of IN_FRAGMENTS[0] after
+       test mode tells them apart. The Interface specification gives no
+       counter value for that case, and in the netlist the counter's flops
+       shift their scan chain instead.
+     - proof counter_gate for scan enable low. Observable in test mode with
+       scan enable high, not covered by a test.
    * - SRAM A_REN stuck at 1
      - the macro then writes through to its output during a write. The
        output unit uses the read register only in the cycle after its own
@@ -584,10 +590,32 @@ left out of the cases, so that each counterexample is one of the claims.
        underrun has cut a frame since the last reset, given a FIFO that
        holds each head followed by its data words
      - the payload length halved, fails in step 22
+   * - core_reset_stage1
+     - u_core_reset with its first stage never reset gives the same
+       core_rst_n while test_mode is held, and outside test mode differs
+       only in the clk_core cycle after one in which rst_core_n was low in
+       test mode, where the mutant's is high
+     - test mode no longer bypasses the stages, fails in step 7
+   * - target_slot
+     - the scheduler with target_slot never reset gives the same outputs
+       after reset, and the same write_slot whenever write_valid is set
+     - a join no longer loads target_slot, fails in step 3
+   * - counter_gate
+     - with scan enable low, the status unit with the test enable of its
+       first counter gate tied low gives the same outputs from reset
+     - the counters cleared through their gated clocks only, fails in step 8
 
-Every proof assumes reset in its first step. The macros are black boxes, the
-clock gate cell is modelled as a latch and an AND gate and the delay cell as
-a buffer. The RTL's own assertions in the units are left out of the proofs.
-bank_read runs with clk_core toggling on every solver step, so that the
-clock gates act, and the other three treat their asynchronous resets as
-synchronous.
+Every proof assumes reset in its first step, except core_reset_stage1,
+which holds rst_core_n low over the first two clk_core edges because
+outside test mode the pad reaches the stages only through their data
+input. The macros are black boxes, the clock gate cell is modelled as a
+latch and an AND gate and the delay cell as a buffer. The RTL's own
+assertions in the units are left out of the proofs, and target_slot reads
+the scheduler with them ignored, because read_slang does not take their
+sequence operators. The three mutant proofs compare the unit with a copy
+to which the proof script applies the mutation (a reset input held
+inactive or a port tied low). mbist_pass, core_reset, egress_skip and
+target_slot treat their asynchronous resets as synchronous. bank_read,
+core_reset_stage1 and counter_gate run with multiclock and clk_core as a
+free input, so that the clock gates act and a reset can act between two
+clock edges.

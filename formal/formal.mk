@@ -1,7 +1,7 @@
 FORMAL_DIR := build/formal
 
 # every proof is k-induction (sby mode prove), so a bounded pass is never taken for a proof
-FORMAL_PROOFS := mbist_pass bank_read core_reset egress_skip
+FORMAL_PROOFS := mbist_pass bank_read core_reset egress_skip core_reset_stage1 target_slot counter_gate
 
 # each case is the unit with the bug its proof rules out, searched from reset to a bounded depth
 # with the induction helpers (h_*) left out, so that the counterexample is one of the claims
@@ -9,6 +9,9 @@ FORMAL_CASE_mbist_pass := tests/cases/formal_mbist_start_keeps_pass.patch
 FORMAL_CASE_bank_read := tests/cases/formal_output_unit_read_under_write.patch
 FORMAL_CASE_core_reset := tests/cases/formal_reset_synchronizer_output_kept.patch
 FORMAL_CASE_egress_skip := tests/cases/formal_egress_short_payload.patch
+FORMAL_CASE_core_reset_stage1 := tests/cases/formal_reset_synchronizer_no_test_bypass.patch
+FORMAL_CASE_target_slot := tests/cases/formal_scheduler_join_keeps_slot.patch
+FORMAL_CASE_counter_gate := tests/cases/formal_status_counter_clock_clear.patch
 FORMAL_CASE_DEPTH := 40
 
 .PHONY: formal formal-cases
