@@ -592,6 +592,11 @@ The records:
   repaired RTL, before the ECO; the fill raises extracted capacitance by
   14.6% and costs the worst functional setup 0.534 ns; five antenna repair
   passes in detailed routing, each leaving one violation.
+- ``fill-02.rst``: on the same route, which fill shapes cost the time.
+  Fill within 2 um of the 800 nets on setup paths under +0.5 ns, on their
+  metal and the metals next to them, holds 0.445 of the 0.534 ns setup
+  loss and every 800 um window keeps 30% of metal; the hold loss comes
+  through the clock nets. Not built into the flow.
 
 Trial scripts and patches
 -------------------------
