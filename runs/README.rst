@@ -641,3 +641,9 @@ edits since then.
    * - ``cts-05-clones.patch``
      - f7e5e64
      - clock-gate copies of at most seven registers, not taken
+   * - ``fill-02-nets.tcl``, ``fill-02-shapes.py``
+     - fdf0283
+     - nets on the paths under a slack limit, with their routed wires
+   * - ``fill-02-trim.py``, ``fill-02.sh``
+     - fdf0283
+     - fill less a keep-away around wires, with its density, then its extraction and func timing
