@@ -28,6 +28,8 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
-# detailed route after decap
+# detailed route after decap, with antenna passes while they remove violations
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -137,10 +137,17 @@ set route_args [list \
   -or_seed 1 -verbose 1 -output_drc $work/$::env(ECO_TAG)_route_drc.rpt]
 detailed_route {*}$route_args
 set antenna_rounds 0
-while { [check_antennas] && $antenna_rounds < 3 } {
+set violations [check_antennas]
+while { $violations > 0 && $antenna_rounds < 3 } {
   repair_antennas
   detailed_route {*}$route_args
   incr antenna_rounds
+  set left [check_antennas]
+  puts "eco: antenna pass $antenna_rounds, $violations violating nets before, $left after"
+  if { $left >= $violations } {
+    break
+  }
+  set violations $left
 }
 check_antennas -report_file $work/$::env(ECO_TAG)_antennas.log
 if { ![design_is_routed] } {

@@ -412,6 +412,33 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - 0 router violations, DRC clean, density included
      - 1.146 (sign-off figure)
+   * - fill-01
+     - working tree equal to 5bfb51a, ``make final THREADS=14`` beside other jobs (trial)
+     - detailed route, then the final steps and fill on its first route, before any ECO
+     - -0.749 (fill-timing's extraction without fill); -1.283 with the fill
+     - --
+     - -0.090; -0.143 with the fill
+     - 0
+     - 0 router violations, 1 antenna violation
+     - --
+   * - sign-09
+     - f41caff, clean clone, ``make signoff THREADS=14``
+     - detailed route, stopped by hand in the third antenna pass
+     - --
+     - --
+     - --
+     - 0
+     - 1 antenna violation after each pass
+     - --
+   * - route-07
+     - sign-09's global route with the antenna passes that stop when they remove nothing
+     - detailed route, 1:10:25
+     - --
+     - --
+     - --
+     - 0
+     - 0 router violations, 1 antenna violation (net19398)
+     - --
 
 The records:
 
@@ -592,6 +619,14 @@ The records:
   repaired RTL, before the ECO; the fill raises extracted capacitance by
   14.6% and costs the worst functional setup 0.534 ns; five antenna repair
   passes in detailed routing, each leaving one violation.
+- ``sign-09.rst``: ``make signoff THREADS=14`` from a clean checkout of
+  f41caff, stopped by hand after 2:50 in detailed routing, where each of
+  five antenna passes routed the design again for about 17 minutes and
+  left the same violation, on a Metal2 island that none of the net's eight
+  diodes reaches. No verdict.
+- ``route-07.rst``: the antenna passes stop once a pass removes no
+  violation; detailed routing from sign-09's global route in 1:10:25, with
+  the one violation left.
 - ``fill-02.rst``: on the same route, which fill shapes cost the time.
   Fill within 2 um of the 800 nets on setup paths under +0.5 ns, on their
   metal and the metals next to them, holds 0.445 of the 0.534 ns setup
