@@ -524,8 +524,9 @@ equivalent by the tool.
      - an input loads it from the assignment when it leaves IDLE, and every
        use (the cut and data writes, the slot timeout) is taken only while
        the input is OPEN or DISCARD. write_slot differs only while
-       write_valid is low, and the output unit uses it only with
-       write_valid.
+       write_valid is low, and the output unit loads it into its store
+       register only with write_valid (or in test mode) and uses that
+       register only with store_valid.
      - proof target_slot
    * - ``u_status.g_counter[0].u_gate.test_enable`` stuck at 0
      - with scan enable low the gate's test enable is high only while
