@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: eco_rounds.sh ROUTED.odb OUT.odb
 # environment: ECO_ROUNDS, ECO_SDC, ECO_WORK, ECO_THREADS, FLOW_DIR, PLATFORM_DIR,
-# ECO_HOLD_RECOVERY (0, the default, or 1)
+# ECO_HOLD_RECOVERY (0, the default, or 1), ECO_FROM_ROUND (1, the default, or
+# the round at which a run that stopped during the ECO resumes)
 set -euo pipefail
 input=$1
 output=$2
@@ -43,7 +44,34 @@ hold_recovery() {
     "$prefix.func.fast.tsv" "$prefix.test.slow.tsv" "$prefix.test.fast.tsv"
 }
 
-for round in $(seq 1 "$ECO_ROUNDS"); do
+# A run that stopped during round N resumes there with ECO_FROM_ROUND=N, from
+# round N-1's database in ECO_WORK: rounds 1 to N-1 are not redone, and their
+# database, timing reports and egress reports must be there, complete and newer
+# than the routed input. The rounds are repeatable at a fixed thread count, so
+# the result is the one an unbroken run gives.
+first=${ECO_FROM_ROUND:-1}
+if ! [[ "$first" =~ ^[1-9][0-9]*$ ]] || [ "$first" -gt "$ECO_ROUNDS" ]; then
+  echo "eco: ECO_FROM_ROUND=$first is not a round from 1 to $ECO_ROUNDS" >&2
+  exit 1
+fi
+if [ "$first" -gt 1 ]; then
+  prev=$work/round$((first - 1))
+  for file in "$prev.odb" "$prev".{func,capture,shift}.log "$prev".egress.{slow,fast}.log; do
+    if [ ! -s "$file" ] || [ ! "$file" -nt "$input" ]; then
+      echo "eco: cannot resume at round $first: $file is missing, empty or older than $input" >&2
+      exit 1
+    fi
+  done
+  if [ "$(grep -h "^eco-check" "$prev".{func,capture,shift}.log | wc -l)" -ne 3 ] \
+     || [ "$(grep -h "^egress-check" "$prev".egress.{slow,fast}.log | wc -l)" -ne 2 ]; then
+    echo "eco: cannot resume at round $first: a report of round $((first - 1)) has no check line" >&2
+    exit 1
+  fi
+  echo "eco: resumed at round $first from $prev.odb; the rounds before it are kept from the run that stopped"
+  input=$prev.odb
+fi
+
+for round in $(seq "$first" "$ECO_ROUNDS"); do
   tag=round$round
   echo "eco: round $round from $input at $(date +%T)"
   recovery=()

@@ -110,7 +110,9 @@ $(FLOW_RESULTS)/5_route_base.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 # of every mode on the extraction of its own route, and the rounds stop once
 # it is met, at most four. sign-07 stopped after three with one output that
 # its third route had put 0.02 pF over its limit, and a fourth round met every
-# margin (runs/sign-07.rst). The flow's final steps then read the result as 5_route.odb
+# margin (runs/sign-07.rst). The flow's final steps then read the result as 5_route.odb.
+# A run stopped in round N resumes there with ECO_FROM_ROUND=N in the environment
+# (eco_rounds.sh), which no stage stamp holds
 ECO_ROUNDS = 4
 # hold recovery ahead of round 1 (eco_rounds.sh, runs/hold-recovery.rst): hold
 # cells with slack to spare over their own delay are taken out before the repair
