@@ -97,8 +97,8 @@ reason = "reset pad, asserted asynchronously and released through two stages"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.g_*.u_fifo.wr_active", "u_core.g_*.u_fifo.rd_active"]
-reason = "a FIFO side's out-of-reset flag, which clears the far side through its synchronizer"
+from = ["u_core.g_*.u_fifo.rd_active"]
+reason = "a FIFO side's out-of-reset flag, which clears the far side through its synchronizer; synthesis merges each write-side flag (wr_active) with a register of the same clock and reset, the ingress unit's active flag (a synchroniser entry) on the input side and input FIFO 0's rd_active on the output side, so only rd_active names are left"
 
 [[crossing]]
 scheme = "qualified"
