@@ -613,7 +613,15 @@ on the final extraction clk_core 2.350 to 3.919 ns (skew 1.569), clk_link
 2.704 to 3.574 ns (skew 0.870), in0..in3_clk 0.335, 0.466, 0.303 and
 0.407 ns and the SRAM leads 0.550 to 0.792 ns; clk_core's skew there is
 set by the spread within each kind of branch, 0.52 to 0.82 ns
-(runs/sign-08.rst).
+(runs/sign-08.rst). The signing run of the repaired RTL, sign-10, is not
+signed off. On its final extraction clk_core reads 2.541 to 3.511 ns
+(skew 0.971), clk_link 2.605 to 4.133 ns (skew 1.528, the latest the
+link-reset synchronizer behind its five delay buffers, which follow a leaf
+at 3.586 ns), in0..in3_clk 0.340, 0.452, 0.424 and 0.424 ns and the SRAM
+leads 0.736 to 0.890 ns. In the test modes the clk_link registers take
+the test clock through the link clock mux about 0.56 ns after their
+functional arrival, and sign-off's clk_core port skew fails at 1.839 ns
+in capture and 1.345 ns in shift against 1.2 ns (runs/sign-10.rst).
 Read branch by branch on
 sign-02's final database (``flow/clock_branches.tcl``, runs/sign-02.rst),
 clk_core's skew comes from the gated branches: the tree builder brings

@@ -439,6 +439,15 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - 0 router violations, 1 antenna violation (net19398)
      - --
+   * - sign-10
+     - 54a31fa, clean clone, ``make signoff THREADS=14``, in three parts, the ECO resumed at round 4 with 712e807
+     - every stage to GDS, sign-off and own checks; SIGNOFF FAIL (crossings configuration entry, test-mode clk_core port skew), fill-timing FAIL
+     - +0.120 (sign-off figure); egress +0.120 (eg3_data[0]); -0.302 with the fill
+     - see record
+     - +0.086 (sign-off figure); -0.008 with the fill (capture, fast)
+     - 0
+     - 0 router violations, DRC clean, density included
+     - 1.145 (sign-off figure)
 
 The records:
 
@@ -605,7 +614,7 @@ The records:
   input, on placement estimates or on an extraction; read for sign-03 and
   sign-04.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote in
-  sign-08 (sign-06's and sign-04's before), committed unchanged; a later run's record
+  sign-10 (sign-08's, sign-06's and sign-04's before), committed unchanged; a later run's record
   check compares with them. Release 1.1's figures are those of a62346e.
 - ``rebuild-00.rst``: ``make signoff`` from a clean checkout, which
   repeated the working runs exactly up to the ECO, where it was stopped.
@@ -632,6 +641,17 @@ The records:
   metal and the metals next to them, holds 0.445 of the 0.534 ns setup
   loss and every 800 um window keeps 30% of metal; the hold loss comes
   through the clock nets. Not built into the flow.
+- ``sign-10.rst``: ``make signoff THREADS=14`` from a clean checkout of
+  54a31fa, the signing run of the repaired RTL, in three parts, with ECO
+  round 4 resumed from round 3's database (712e807). SIGNOFF FAIL: the
+  crossing entry for the FIFO reset flags named a register that synthesis
+  now merges (corrected in a7b682f, crossings then passes on this build),
+  and the clk_core port skew in the capture (1.839 ns) and shift (1.345
+  ns) modes, from the clk_link registers that the test clock reaches
+  through the link clock mux and the fixed delay ahead of the link-reset
+  synchronizer. The fill costs 0.422 ns of setup (fill-timing -0.302 ns).
+  clk_core skew 0.971 ns, clk_link 1.528 ns. ``sign-10.png`` is its routed
+  layout.
 
 Trial scripts and patches
 -------------------------

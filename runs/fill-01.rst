@@ -103,5 +103,7 @@ route, each of five antenna repair passes left one violation and routed
 again (net19398 to _61396_/B1, Metal2 cumulative ratio 422 against 200), so
 most of the time went to those passes. sign-08's detailed routing also took
 11 minutes longer than sign-06's, which may have the same cause (not read).
-Global routing inserted 567 hold buffers, most of them at the ingress
-data_in registers, as in sign-08 (355).
+Global routing inserted 567 hold buffers (sign-08: 355). Its repair log
+names an ingress data_in register as the worst endpoint at every step, but
+the buffers drive mostly scan inputs and gate inputs elsewhere, read in
+sign-10, which repeated this global route (runs/sign-10.rst).

@@ -17,7 +17,8 @@ ECO, which took 2:39 in sign-08, the final steps and GDS (0:16) and the
 sign-off command with the project's checks (1:29). It would have ended
 after 11:00, later than the working time left for its records. Up to that point it repeated the trial layout of
 runs/fill-01.rst, whose RTL and flow it shares: the same placement, 635
-hold buffers in the test-mode session and 567 at global routing, the same
+hold buffers at the tree stage, 263 in the test-mode session and 567 at
+global routing, the same
 egress checks, and one antenna violation left after every pass.
 
 Stages
