@@ -78,21 +78,75 @@ estimate_parasitics -placement
 # In test mode every domain runs from clk_core through its clock multiplexer,
 # and the tree builder hangs the multiplexer's clk_core input on a leaf, so each
 # domain's own tree came on top of the whole clk_core tree (2.2 ns of port skew
-# in shift). Each test input gets a buffer of its own, fed from the clk_core
-# tree net whose arrival puts the domain's registers at the mean of the
-# clk_core registers.
-proc ::mean_arrival { clock } {
+# in shift). Each test input gets a buffer of its own, fed from a clk_core tree
+# net. Sign-off holds every register on a port path within 1.2 ns of the mean
+# in the test modes, so the tap is the one that puts the domain's registers,
+# earliest to latest, nearest around the mean of the clk_core registers.
+# The taps were once only the nets on the way up from the multiplexer's leaf,
+# and the test clock aimed the domain's mean at the clk_core mean: in sign-10
+# that left clk_link, whose tree spans about 1 ns, 0.56 ns later in capture
+# than in its functional mode, and its latest registers 1.2 to 1.35 ns after
+# the mean (runs/sign-10.rst). Any buffer-driven net of the clk_core tree above
+# its clock gates, with fewer than 8 loads, is now a tap.
+proc ::arrival_range { clock } {
   sta::find_timing
-  set total 0.0
-  set count 0
+  set values {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    set total [expr { $total + [$path arrival] * 1e9 }]
-    incr count
+    lappend values [expr { [$path arrival] * 1e9 }]
   }
-  return [expr { $total / $count }]
+  set values [lsort -real $values]
+  return [list [lindex $values 0] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] [lindex $values end]]
 }
-set core_mean [::mean_arrival clk_core]
+
+# buffer-driven clk_core tree nets whose way up to the clk_core pad passes no
+# clock gate or multiplexer, with their arrival at the driver and load count
+proc ::core_tree_taps { block } {
+  set taps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![string match clkbuf_* $name] || [string match clkbuf_test_* $name]
+         || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set up [[$inst findITerm A] getNet]
+    set ok 0
+    while { $up ne "NULL" } {
+      set driver [$up getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set above [$driver getInst]
+      set master [[$above getMaster] getName]
+      if { [string match sg13g2_IOPad* $master] } {
+        set ok [string match *clk_core* [$above getName]]
+        break
+      }
+      if { ![string match sg13g2_buf_* $master] } {
+        break
+      }
+      set up [[$above findITerm A] getNet]
+    }
+    set loads [expr { [llength [$net getITerms]] - 1 }]
+    if { $ok && $loads < 8 } {
+      lappend taps [list $net [::pin_arrival $output]]
+    }
+  }
+  return $taps
+}
+
+lassign [::arrival_range clk_core] core_min core_mean core_max
+set core_taps [::core_tree_taps $block]
+puts [format "cts: clk_core registers %.3f to %.3f ns, mean %.3f; %d clk_core tree nets to tap" \
+  $core_min $core_max $core_mean [llength $core_taps]]
+if { [llength $core_taps] == 0 } {
+  error "cts: no clk_core tree net to tap for the test clocks"
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![regexp {u_clock_reset\.(u_link|u_spi|g_in_clock\\?\[(\d)\\?\]\.u_in)_clock_mux\.u_cell$} $name -> unit index] } {
@@ -101,14 +155,11 @@ foreach inst [$block getInsts] {
   set clock [expr { $unit eq "u_link" ? "clk_link" : $unit eq "u_spi" ? "spi_sclk" : "in${index}_clk" }]
   set test_pin [$inst findITerm A1]
   set mux_delay [expr { [::pin_arrival [$inst findITerm X]] - [::pin_arrival [$inst findITerm A0]] }]
-  set below [expr { [::mean_arrival $clock] - [::pin_arrival [$inst findITerm X]] }]
-  set candidates {}
-  foreach candidate [::tree_nets [$test_pin getNet]] {
-    lassign $candidate net arrival loads
-    if { $loads < 8 } {
-      lappend candidates [list $net $arrival]
-    }
-  }
+  lassign [::arrival_range $clock] domain_min domain_mean domain_max
+  set mux_out [::pin_arrival [$inst findITerm X]]
+  # the domain's registers below the multiplexer's output, earliest and latest
+  set below_min [expr { $domain_min - $mux_out }]
+  set below_max [expr { $domain_max - $mux_out }]
   set suffix [string map {. _ [ _ ] _ \\ {}} $name]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_test_$suffix]
   set branch [odb::dbNet_create $block clknet_test_$suffix]
@@ -119,27 +170,44 @@ foreach inst [$block getInsts] {
   $buffer setPlacementStatus PLACED
   lassign [$test_pin getAvgXY] ok mux_x mux_y
 
-  # the eight earliest taps are tried, with the buffer halfway along the wire
-  set best ""
-  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 7] {
-    set tap [lindex $candidate 0]
+  # the domain's worst distance from the clk_core mean with the buffer on a tap,
+  # halfway along the wire
+  proc ::try_tap { tap buffer test_pin mux_x mux_y } {
     lassign [[$tap getFirstOutput] getAvgXY] ok tap_x tap_y
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $tap
     $buffer setLocation [expr { ($tap_x + $mux_x) / 2 }] [expr { ($tap_y + $mux_y) / 2 }]
     estimate_parasitics -placement
-    set domain [expr { [::pin_arrival $test_pin] + $mux_delay + $below }]
-    if { $best eq "" || abs($domain - $core_mean) < abs([lindex $best 1] - $core_mean) } {
-      set best [list $tap $domain [$buffer getLocation]]
+    return [::pin_arrival $test_pin]
+  }
+  # the test pin's delay behind its tap, read on the earliest tap, ranks the
+  # taps; the eight that it puts nearest are tried
+  set first [lindex [lsort -real -index 1 $core_taps] 0]
+  set behind [expr { [::try_tap [lindex $first 0] $buffer $test_pin $mux_x $mux_y] - [lindex $first 1] }]
+  set ranked {}
+  foreach candidate $core_taps {
+    lassign $candidate tap arrival
+    set at [expr { $arrival + $behind + $mux_delay }]
+    set worst [expr { max(abs($at + $below_min - $core_mean), abs($at + $below_max - $core_mean)) }]
+    lappend ranked [list $tap $worst]
+  }
+  set best ""
+  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 7] {
+    set tap [lindex $candidate 0]
+    set at [expr { [::try_tap $tap $buffer $test_pin $mux_x $mux_y] + $mux_delay }]
+    set worst [expr { max(abs($at + $below_min - $core_mean), abs($at + $below_max - $core_mean)) }]
+    if { $best eq "" || $worst < [lindex $best 1] } {
+      set best [list $tap $worst [$buffer getLocation] $at]
     }
   }
-  lassign $best tap domain location
+  lassign $best tap worst location at
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $tap
   $buffer setLocation {*}$location
   estimate_parasitics -placement
-  puts [format "cts: %s test clock at %.3f ns from %s, domain registers %.3f ns in test mode against %.3f for clk_core" \
-    $name [::pin_arrival $test_pin] [$tap getName] $domain $core_mean]
+  puts [format "cts: %s test clock at %.3f ns from %s, domain registers %.3f to %.3f ns in test mode (functional mean %.3f from its pad), at most %.3f ns from the clk_core mean %.3f" \
+    $name [::pin_arrival $test_pin] [$tap getName] [expr { $at + $below_min }] [expr { $at + $below_max }] \
+    $domain_mean $worst $core_mean]
 }
 
 # sram clock pins on an early branch: each output's banks and the slot table get a

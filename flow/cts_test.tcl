@@ -16,7 +16,6 @@ egress_drive
 egress_delay_placement
 egress_gated_lines
 test_input_delays
-link_reset_clock_delay
 spi_miso_clock_tap
 sram_input_buffers
 detailed_placement
@@ -24,10 +23,14 @@ check_placement
 
 # hold of shift and capture at once, with the scan enable free and SCD timed
 read_sdc $flow_dir/sdc/capture.sdc
+set_propagated_clock [all_clocks]
+# the synchronizer's clock delay against the capture mode's port registers
+link_reset_clock_delay
+detailed_placement
+check_placement
 unset_case_analysis [get_ports spi_mosi]
 set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*"]
 unset_path_exceptions -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SCD"]
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report "test-mode hold, before"
 

@@ -300,14 +300,57 @@ proc clock_pin_buffers { } {
   puts "eco: $buffered register clock pins buffered"
 }
 
-# Link-reset synchronizer. In capture mode its two registers take the test
-# clock near the root of the clk_link tree, 1.68 ns after the pad against a
-# mean of 3.10 ns over the registers at ports (route-03, slow corner), and
-# sign-off holds each to 1.2 ns of that mean. Five sg13g2_buf_2 in front of
-# their clock pins delay them by about 0.45 ns at the slow corner (0.04 ns a
-# buffer at the fast one); in the
-# functional modes the synchronizer's output only has to meet recovery at
-# the next clk_link edge, which the repair that follows sees.
+# Registers on port paths in the mode whose SDC is loaded: those behind the data
+# pins that input ports reach and those ahead of the output ports, with the
+# late arrival of the clock at each (the set that sign-off holds to 1.2 ns of
+# its mean in the test modes)
+proc port_register_arrivals { } {
+  sta::find_timing
+  set clock_pins {}
+  set ::sta_recovery_removal_checks_enabled 1
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  foreach {ends key} [list \
+      [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 \
+         -endpoint_path_count 1 -slack_max 1e30] endpoint \
+      [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+         -endpoint_path_count 10000 -unique_paths_to_endpoint -slack_max 1e30] startpoint] {
+    foreach path_end $ends {
+      set inst [get_cells -quiet -of_objects [get_property $path_end $key]]
+      if { [llength $inst] == 1 && [dict exists $registers [get_full_name $inst]] } {
+        foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock"] {
+          lappend clock_pins $clock_pin
+        }
+      }
+    }
+  }
+  set arrivals [dict create]
+  foreach pin $clock_pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if { $path ne "NULL" } {
+      dict set arrivals [get_full_name $pin] [expr { [$path arrival] * 1e9 }]
+    }
+  }
+  if { [dict size $arrivals] == 0 } {
+    error "eco: no clocked register on a port path"
+  }
+  return $arrivals
+}
+
+# Link-reset synchronizer. Its two registers are port registers in capture
+# mode (rst_link_n reaches their reset), and where the tree builder hangs
+# them decides their clock: in route-03 near the root of the clk_link tree,
+# 1.68 ns after the pad against a mean of 3.10 ns, and in sign-10 on a leaf
+# at 3.586 ns, where five fixed sg13g2_buf_2 then made them the latest port
+# registers, 1.84 ns after the mean (runs/sign-10.rst). Buffers go in ahead
+# of their clock pins one at a time, in capture mode on placement estimates,
+# while the later of the two stays more than half the last buffer's delay
+# before the mean of the port registers, and none goes in when it is not
+# before it. In the functional modes the synchronizer's output only has to
+# meet recovery at the next clk_link edge, which the repair that follows sees.
+# Needs the capture SDC loaded and the clocks propagated.
 proc link_reset_clock_delay { } {
   set pins [get_pins {u_core.u_clock_reset.u_link_reset.stage1*/CLK u_core.u_clock_reset.u_link_reset.stage2*/CLK}]
   if { [llength $pins] != 2 } {
@@ -315,12 +358,33 @@ proc link_reset_clock_delay { } {
   }
   lassign [pin_center_um [lindex $pins 0]] x y
   set loads $pins
-  for { set i 1 } { $i <= 5 } { incr i } {
+  set step 0.09
+  for { set count 0 } { $count <= 8 } { incr count } {
+    estimate_parasitics -placement
+    set arrivals [port_register_arrivals]
+    set mean [expr { [tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] }]
+    set late 0.0
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if { ![dict exists $arrivals $name] } {
+        error "eco: $name is not a port register in capture mode"
+      }
+      set late [expr { max($late, [dict get $arrivals $name]) }]
+    }
+    if { $count > 0 } {
+      set step [expr { $late - $last }]
+    }
+    puts [format "eco: link-reset synchronizer clock at %.3f ns behind %d buffers, port-register mean %.3f ns" \
+      $late $count $mean]
+    if { $mean - $late <= $step / 2 || $count == 8 } {
+      break
+    }
+    set last $late
     set cell [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [lindex $loads 0]] \
       -load_pins $loads -location [list $x $y] -buffer_name eco_link_reset_clk -net_name eco_link_reset_clk_net]
     set loads [get_pins -of_objects $cell -filter "direction == input"]
   }
-  puts "eco: five clock buffers ahead of the link-reset synchronizer"
+  puts "eco: $count clock buffers ahead of the link-reset synchronizer"
 }
 
 # Design-rule misses on the extraction of a route. The repair of the third

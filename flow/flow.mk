@@ -41,7 +41,7 @@ STAGE_INPUTS_eco = $(FLOW_DIR)/config.mk $(addprefix $(FLOW_DIR)/, eco_lib.tcl e
 STAGE_INPUTS_final = $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/final_*.tcl) \
   $(wildcard $(FLOW_DIR)/gds_*.py)
 
-.PHONY: synth floorplan place cts grt route eco eco-report final timing clocks clock-branches census check-floorplan layout-png \
+.PHONY: synth floorplan place cts grt route eco eco-report final timing clocks port-skew clock-branches census check-floorplan layout-png \
   clean-flow flow-force
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -171,6 +171,13 @@ timing:
 clocks:
 	STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb openroad -exit -no_splash -threads 4 \
 	  $(FLOW_DIR)/clock_report.tcl | tee $(FLOW_WORK)/clocks_$(STAGE).txt
+
+# clock arrival at the registers on port paths in a test mode, against their mean:
+# make port-skew STAGE=4_cts SKEW_MODE=capture (or shift)
+SKEW_MODE ?= capture
+port-skew:
+	STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb SDC_FILES=$(SKEW_MODE).sdc openroad -exit -no_splash -threads 4 \
+	  $(FLOW_DIR)/port_skew.tcl | tee $(FLOW_WORK)/port_skew_$(SKEW_MODE)_$(STAGE).txt
 
 # the tree cells ahead of the earliest and latest registers, and arrivals by branch kind
 clock-branches:

@@ -18,9 +18,13 @@ read_db $::env(STAGE_ODB)
 
 # the SDC measures port budgets from the tree once it exists
 set ::clock_tree_built [expr { [llength [get_cells -quiet clkbuf_*]] > 0 }]
-foreach sdc {func.sdc flow.sdc} {
+# SDC_FILES (names under flow/sdc) stands in for the functional pair, for a test mode
+set sdc_files [expr { [info exists ::env(SDC_FILES)] ? $::env(SDC_FILES) : {func.sdc flow.sdc} }]
+foreach sdc $sdc_files {
   if { [file exists $flow_dir/sdc/$sdc] } {
     read_sdc $flow_dir/sdc/$sdc
+  } elseif { [info exists ::env(SDC_FILES)] } {
+    error "sta: no flow/sdc/$sdc"
   }
 }
 if { $::clock_tree_built } {
