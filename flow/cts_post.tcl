@@ -93,7 +93,12 @@ proc ::arrival_range { clock } {
   set values {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    lappend values [expr { [$path arrival] * 1e9 }]
+    set time [$path arrival]
+    # a register on the falling edge counts from that edge
+    if { [regexp {\S+ \S+ v \(clock} [$path tag]] } {
+      set time [expr { $time - [[sta::find_clock $clock] time fall] }]
+    }
+    lappend values [expr { $time * 1e9 }]
   }
   set values [lsort -real $values]
   return [list [lindex $values 0] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] [lindex $values end]]

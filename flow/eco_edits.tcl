@@ -300,6 +300,20 @@ proc clock_pin_buffers { } {
   puts "eco: $buffered register clock pins buffered"
 }
 
+# late arrival of the rising clock edge at a clock pin, counted from the source
+# edge that caused it (a falling one behind an inverted clock), in ns
+proc clock_edge_arrival { pin } {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if { $path eq "NULL" || ![regexp {\S+ (\S+) ([v^]) \(clock} [$path tag] -> clock edge] } {
+    return ""
+  }
+  set time [$path arrival]
+  if { $edge eq "v" } {
+    set time [expr { $time - [[sta::find_clock $clock] time fall] }]
+  }
+  return [expr { $time * 1e9 }]
+}
+
 # Registers on port paths in the mode whose SDC is loaded: those behind the data
 # pins that input ports reach and those ahead of the output ports, with the
 # late arrival of the clock at each (the set that sign-off holds to 1.2 ns of
@@ -312,12 +326,12 @@ proc port_register_arrivals { } {
   foreach cell [all_registers -cells] {
     dict set registers [get_full_name $cell] 1
   }
-  foreach {ends key} [list \
-      [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 \
-         -endpoint_path_count 1 -slack_max 1e30] endpoint \
-      [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
-         -endpoint_path_count 10000 -unique_paths_to_endpoint -slack_max 1e30] startpoint] {
-    foreach path_end $ends {
+  # each search's path ends are read before the next search, which frees them
+  foreach {from_to key count} {-from endpoint 1 -to startpoint 10000} {
+    set ports [expr { $from_to eq "-from" ? [all_inputs] : [all_outputs] }]
+    set options [expr { $count > 1 ? {-unique_paths_to_endpoint} : {} }]
+    foreach path_end [find_timing_paths $from_to $ports -path_delay max -group_path_count 1000000 \
+                        -endpoint_path_count $count {*}$options -slack_max 1e30] {
       set inst [get_cells -quiet -of_objects [get_property $path_end $key]]
       if { [llength $inst] == 1 && [dict exists $registers [get_full_name $inst]] } {
         foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock"] {
@@ -328,9 +342,9 @@ proc port_register_arrivals { } {
   }
   set arrivals [dict create]
   foreach pin $clock_pins {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if { $path ne "NULL" } {
-      dict set arrivals [get_full_name $pin] [expr { [$path arrival] * 1e9 }]
+    set time [clock_edge_arrival $pin]
+    if { $time ne "" } {
+      dict set arrivals [get_full_name $pin] $time
     }
   }
   if { [dict size $arrivals] == 0 } {

@@ -9,6 +9,20 @@ source [file join [file dirname [file normalize [info script]]] sta_load.tcl]
 if { !$::clock_tree_built } {
   error "port-skew: [file tail $::env(STAGE_ODB)] has no clock tree"
 }
+# late arrival of the rising clock edge at a clock pin, counted from the source
+# edge that caused it (a falling one behind an inverted clock), in ns
+proc clock_edge_arrival { pin } {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if { $path eq "NULL" || ![regexp {\S+ (\S+) ([v^]) \(clock} [$path tag] -> clock edge] } {
+    return ""
+  }
+  set time [$path arrival]
+  if { $edge eq "v" } {
+    set time [expr { $time - [[sta::find_clock $clock] time fall] }]
+  }
+  return [expr { $time * 1e9 }]
+}
+
 set list_count [expr { [info exists ::env(LIST)] ? $::env(LIST) : 20 }]
 sta::find_timing
 
@@ -20,12 +34,12 @@ set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
 }
-foreach {ends key} [list \
-    [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 \
-       -endpoint_path_count 1 -slack_max 1e30] endpoint \
-    [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
-       -endpoint_path_count 10000 -unique_paths_to_endpoint -slack_max 1e30] startpoint] {
-  foreach path_end $ends {
+# each search's path ends are read before the next search, which frees them
+foreach {from_to key count} {-from endpoint 1 -to startpoint 10000} {
+  set ports [expr { $from_to eq "-from" ? [all_inputs] : [all_outputs] }]
+  set options [expr { $count > 1 ? {-unique_paths_to_endpoint} : {} }]
+  foreach path_end [find_timing_paths $from_to $ports -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count $count {*}$options -slack_max 1e30] {
     set inst [get_cells -quiet -of_objects [get_property $path_end $key]]
     if { [llength $inst] == 1 && [dict exists $registers [get_full_name $inst]] } {
       foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock"] {
@@ -40,11 +54,11 @@ foreach pin $clock_pins {
   if { [dict exists $arrivals $name] } {
     continue
   }
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if { $path eq "NULL" } {
+  set time [clock_edge_arrival $pin]
+  if { $time eq "" } {
     continue
   }
-  dict set arrivals $name [expr { [$path arrival] * 1e9 }]
+  dict set arrivals $name $time
 }
 set count [dict size $arrivals]
 if { $count == 0 } {
