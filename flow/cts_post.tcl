@@ -93,9 +93,14 @@ proc ::arrival_range { clock } {
   set values {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    # a register that another clock reaches (the miso register behind the
+    # inverted spi_sclk) is left out, and one on the falling edge counts from
+    # that edge
+    if { ![regexp {\S+ (\S+) ([v^]) \(clock} [$path tag] -> source edge] || $source ne $clock } {
+      continue
+    }
     set time [$path arrival]
-    # a register on the falling edge counts from that edge
-    if { [regexp {\S+ \S+ v \(clock} [$path tag]] } {
+    if { $edge eq "v" } {
       set time [expr { $time - [[sta::find_clock $clock] time fall] }]
     }
     lappend values [expr { $time * 1e9 }]
@@ -105,13 +110,13 @@ proc ::arrival_range { clock } {
 }
 
 # buffer-driven clk_core tree nets whose way up to the clk_core pad passes no
-# clock gate or multiplexer, with their arrival at the driver and load count
+# clock gate or multiplexer (the repair's buffers on the trunk included), with
+# the arrival at their driver's output
 proc ::core_tree_taps { block } {
   set taps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![string match clkbuf_* $name] || [string match clkbuf_test_* $name]
-         || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    if { [string match clkbuf_test_* $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
       continue
     }
     set output [$inst findITerm X]
@@ -145,18 +150,85 @@ proc ::core_tree_taps { block } {
   return $taps
 }
 
-lassign [::arrival_range clk_core] core_min core_mean core_max
-set core_taps [::core_tree_taps $block]
-puts [format "cts: clk_core registers %.3f to %.3f ns, mean %.3f; %d clk_core tree nets to tap" \
-  $core_min $core_max $core_mean [llength $core_taps]]
-if { [llength $core_taps] == 0 } {
-  error "cts: no clk_core tree net to tap for the test clocks"
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![regexp {u_clock_reset\.(u_link|u_spi|g_in_clock\\?\[(\d)\\?\]\.u_in)_clock_mux\.u_cell$} $name -> unit index] } {
-    continue
+# The test input's chain: one sg13g2_buf_16 on a tree net, halfway between its
+# driver and the multiplexer; or, from the clk_core pad's own net, a buffer
+# beside the pad and repeaters every 600 um on the way to the multiplexer. The
+# pad chain skips the trunk: on the first tree of sign-11 the link clock
+# multiplexer lay 1.3 mm from the pad and 0.55 mm from the trunk, and its
+# test input came 0.84 ns after the pad's output through the trunk's first
+# two buffers (placement estimates, slow corner). Returns the test pin's
+# arrival; the chain stays until the next call.
+proc ::build_test_chain { block name tap test_pin pad_net } {
+  set old_cells {}
+  foreach inst [$block getInsts] {
+    if { [string match clkbuf_test_${name}* [$inst getName]] } {
+      lappend old_cells $inst
+    }
   }
+  set old_nets {}
+  foreach net [$block getNets] {
+    if { [string match clknet_test_${name}_* [$net getName]] } {
+      lappend old_nets $net
+    }
+  }
+  foreach inst $old_cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $old_nets {
+    odb::dbNet_destroy $net
+  }
+  set branch [$test_pin getNet]
+  if { $branch eq "NULL" } {
+    set branch [$block findNet clknet_test_$name]
+    if { $branch eq "NULL" } {
+      set branch [odb::dbNet_create $block clknet_test_$name]
+      $branch setSigType CLOCK
+    }
+    $test_pin connect $branch
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  lassign [$test_pin getAvgXY] ok mux_x mux_y
+  if { $tap eq $pad_net } {
+    set core [$block getCoreArea]
+    set inset [ord::microns_to_dbu 20.0]
+    lassign [[$pad_net getFirstOutput] getAvgXY] ok pad_x pad_y
+    set x0 [expr { min(max($pad_x, [$core xMin] + $inset), [$core xMax] - $inset) }]
+    set y0 [expr { min(max($pad_y, [$core yMin] + $inset), [$core yMax] - $inset) }]
+    set length [expr { abs($mux_x - $x0) + abs($mux_y - $y0) }]
+    set stages [expr { 1 + int($length / [ord::microns_to_dbu 600.0]) }]
+  } else {
+    lassign [[$tap getFirstOutput] getAvgXY] ok tap_x tap_y
+    set x0 [expr { ($tap_x + $mux_x) / 2 }]
+    set y0 [expr { ($tap_y + $mux_y) / 2 }]
+    set stages 1
+  }
+  set input $tap
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set suffix [expr { $stage == 0 ? "" : "_$stage" }]
+    set buffer [odb::dbInst_create $block $master clkbuf_test_${name}$suffix]
+    [$buffer findITerm A] connect $input
+    if { $stage == $stages - 1 } {
+      set output $branch
+    } else {
+      set output [odb::dbNet_create $block clknet_test_${name}_$stage]
+      $output setSigType CLOCK
+    }
+    [$buffer findITerm X] connect $output
+    set x [expr { int($x0 + ($mux_x - $x0) * $stage / double($stages)) }]
+    set y [expr { int($y0 + ($mux_y - $y0) * $stage / double($stages)) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  estimate_parasitics -placement
+  return [::pin_arrival $test_pin]
+}
+
+# the tap for one clock multiplexer: the domain's earliest and latest registers
+# nearest around the clk_core mean
+proc ::choose_test_tap { block inst core_taps core_mean } {
+  set name [$inst getName]
+  regexp {u_clock_reset\.(u_link|u_spi|g_in_clock\\?\[(\d)\\?\]\.u_in)_clock_mux\.u_cell$} $name -> unit index
   set clock [expr { $unit eq "u_link" ? "clk_link" : $unit eq "u_spi" ? "spi_sclk" : "in${index}_clk" }]
   set test_pin [$inst findITerm A1]
   set mux_delay [expr { [::pin_arrival [$inst findITerm X]] - [::pin_arrival [$inst findITerm A0]] }]
@@ -166,29 +238,15 @@ foreach inst [$block getInsts] {
   set below_min [expr { $domain_min - $mux_out }]
   set below_max [expr { $domain_max - $mux_out }]
   set suffix [string map {. _ [ _ ] _ \\ {}} $name]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_test_$suffix]
-  set branch [odb::dbNet_create $block clknet_test_$suffix]
-  $branch setSigType CLOCK
-  $test_pin disconnect
-  $test_pin connect $branch
-  [$buffer findITerm X] connect $branch
-  $buffer setPlacementStatus PLACED
-  lassign [$test_pin getAvgXY] ok mux_x mux_y
-
-  # the domain's worst distance from the clk_core mean with the buffer on a tap,
-  # halfway along the wire
-  proc ::try_tap { tap buffer test_pin mux_x mux_y } {
-    lassign [[$tap getFirstOutput] getAvgXY] ok tap_x tap_y
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap
-    $buffer setLocation [expr { ($tap_x + $mux_x) / 2 }] [expr { ($tap_y + $mux_y) / 2 }]
-    estimate_parasitics -placement
-    return [::pin_arrival $test_pin]
+  set pad_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+  if { [$test_pin getNet] ne "NULL" } {
+    $test_pin disconnect
   }
+
   # the test pin's delay behind its tap, read on the earliest tap, ranks the
-  # taps; the eight that it puts nearest are tried
+  # tree's taps; the eight that it puts nearest and the pad chain are tried
   set first [lindex [lsort -real -index 1 $core_taps] 0]
-  set behind [expr { [::try_tap [lindex $first 0] $buffer $test_pin $mux_x $mux_y] - [lindex $first 1] }]
+  set behind [expr { [::build_test_chain $block $suffix [lindex $first 0] $test_pin $pad_net] - [lindex $first 1] }]
   set ranked {}
   foreach candidate $core_taps {
     lassign $candidate tap arrival
@@ -197,22 +255,40 @@ foreach inst [$block getInsts] {
     lappend ranked [list $tap $worst]
   }
   set best ""
-  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 7] {
-    set tap [lindex $candidate 0]
-    set at [expr { [::try_tap $tap $buffer $test_pin $mux_x $mux_y] + $mux_delay }]
+  foreach tap [concat [list $pad_net] [lmap candidate [lrange [lsort -real -index 1 $ranked] 0 7] { lindex $candidate 0 }]] {
+    set at [expr { [::build_test_chain $block $suffix $tap $test_pin $pad_net] + $mux_delay }]
     set worst [expr { max(abs($at + $below_min - $core_mean), abs($at + $below_max - $core_mean)) }]
+    puts [format "cts: %s from %s: domain registers %.3f to %.3f ns, %.3f ns from the clk_core mean at most" \
+      $clock [$tap getName] [expr { $at + $below_min }] [expr { $at + $below_max }] $worst]
     if { $best eq "" || $worst < [lindex $best 1] } {
-      set best [list $tap $worst [$buffer getLocation] $at]
+      set best [list $tap $worst $at]
     }
   }
-  lassign $best tap worst location at
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $tap
-  $buffer setLocation {*}$location
-  estimate_parasitics -placement
+  lassign $best tap worst at
+  ::build_test_chain $block $suffix $tap $test_pin $pad_net
   puts [format "cts: %s test clock at %.3f ns from %s, domain registers %.3f to %.3f ns in test mode (functional mean %.3f from its pad), at most %.3f ns from the clk_core mean %.3f" \
     $name [::pin_arrival $test_pin] [$tap getName] [expr { $at + $below_min }] [expr { $at + $below_max }] \
     $domain_mean $worst $core_mean]
+}
+
+lassign [::arrival_range clk_core] core_min core_mean core_max
+set core_taps [::core_tree_taps $block]
+puts [format "cts: clk_core registers %.3f to %.3f ns, mean %.3f; %d clk_core tree nets to tap" \
+  $core_min $core_max $core_mean [llength $core_taps]]
+if { [llength $core_taps] == 0 } {
+  error "cts: no clk_core tree net to tap for the test clocks"
+}
+set muxes {}
+foreach inst [$block getInsts] {
+  if { [regexp {u_clock_reset\.(u_link|u_spi|g_in_clock\\?\[\d\\?\]\.u_in)_clock_mux\.u_cell$} [$inst getName]] } {
+    lappend muxes $inst
+  }
+}
+if { [llength $muxes] != 6 } {
+  error "cts: [llength $muxes] test clock multiplexers found, 6 expected"
+}
+foreach inst $muxes {
+  ::choose_test_tap $block $inst $core_taps $core_mean
 }
 
 # sram clock pins on an early branch: each output's banks and the slot table get a

@@ -3,7 +3,7 @@
 # command's clocks check holds within 3% of the period (500 ps with macros) of
 # their mean. It reads a tree before sign-off and selects the registers in its
 # own way; the sign-off command's figure is the one that counts.
-# STAGE_ODB=... SDC_FILES=capture.sdc [CORNER=fast] [SPEF=...] [LIST=20]
+# STAGE_ODB=... SDC_FILES=capture.sdc [CORNER=fast] [SPEF=...] [GLOBAL_ROUTE=1] [LIST=20]
 #   openroad -exit flow/port_skew.tcl
 source [file join [file dirname [file normalize [info script]]] sta_load.tcl]
 if { !$::clock_tree_built } {

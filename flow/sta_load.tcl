@@ -67,6 +67,18 @@ if { [info exists ::env(SPEF)] } {
   read_spef $spef_file
   file delete $spef_file
   set parasitics "extracted, wire capacitance x $scale"
+} elseif { [info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE) } {
+  # a global route in this session, with the flow's layer settings, before
+  # detailed routing
+  foreach {name layer} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
+    if { ![info exists ::env($name)] } {
+      set ::env($name) $layer
+    }
+  }
+  source $flow_dir/fastroute.tcl
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set parasitics "global routing of this session"
 } elseif { [grt::have_routes] } {
   estimate_parasitics -global_routing
   set parasitics "global routing"
