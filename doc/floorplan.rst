@@ -633,17 +633,29 @@ synchronizer behind its five intended delay buffers (4.10 ns), then the
 egress 3 data registers (3.89 ns).
 
 In test mode every domain runs from clk_core through its clock
-multiplexer. The tree builder treats the multiplexer's clk_core input as a
-sink and hangs it on a clk_core leaf, so each domain's own tree came on top
-of the whole clk_core tree, and the test-mode port skew reached 2.2 ns. The
-clock-tree hook therefore gives each multiplexer's test input a
-sg13g2_buf_16 of its own, halfway between the multiplexer and a clk_core
-tree net, and takes from the eight earliest nets the one that puts the
-domain's registers nearest the mean arrival of the clk_core registers. On
-the route-02 tree, with placement estimates, this put the ingress domains
-within 0.18 ns of that mean (2.96 ns at the slow corner) and the link and
-SPI domains 0.46 and 0.49 ns after it, since their multiplexers lie far
-from the clk_core pad.
+multiplexer, and sign-off holds every register on a port path within
+1.2 ns of their mean arrival (3% of the 40 ns test period). The tree
+builder treats the multiplexer's clk_core input as a sink and hangs it on
+a clk_core leaf, so each domain's own tree would come on top of the whole
+clk_core tree. The clock-tree hook (``flow/cts_post.tcl``) therefore gives
+each multiplexer's test input a chain of its own and chooses it so that the
+domain's earliest and latest registers lie nearest around the mean arrival
+of the clk_core registers: either one sg13g2_buf_16 halfway between the
+multiplexer and a buffer-driven clk_core trunk net (the eight trunk nets
+that a first trial ranks nearest are tried), or a sg13g2_buf_16 beside the
+clk_core pad on the pad's own net with a repeater every 600 um on the way
+to the multiplexer, which skips the trunk's first buffers. The link clock
+multiplexer lies beside the clk_link registers, far from the clk_core pad
+and trunk, and the clk_link tree below it is seven to eight buffers deep,
+so from a trunk net the link domain comes late: on sign-11's first tree,
+with placement estimates at the slow corner, its registers lay 2.946 to
+3.438 ns against a clk_core mean of 2.697 ns from the best trunk net, and
+2.611 to 3.104 ns from the pad chain. ``make port-skew STAGE=...
+SKEW_MODE=capture`` (``flow/port_skew.tcl``) reads the arrivals at the
+registers on port paths in a test mode before sign-off, with the stage's
+parasitics, a global route of its own (``GLOBAL_ROUTE=1``) or the
+extraction of a routed database; the sign-off command's figure is the one
+that counts.
 
 Timing closure
 --------------
@@ -672,9 +684,13 @@ repair makes:
   on rst_core_n and on each egI_credit, four on rst_spi_n and three on
   rst_link_n, ahead of all their loads, and seven on the branch of each
   scan input to its chain's first SCD pin;
-- five sg13g2_buf_2 go ahead of the clock pins of the link-reset
-  synchronizer, whose two registers take the test clock near the root of
-  the clk_link tree, 1.4 ns ahead of the mean of the registers at ports;
+- sg13g2_buf_2 go ahead of the clock pins of the link-reset
+  synchronizer one at a time, in capture mode on placement estimates,
+  while its later register stays more than half a buffer's delay before
+  the mean of the registers on port paths, and none when it is not before
+  that mean: where the tree builder hangs its two registers decides their
+  clock, near the root of the clk_link tree in route-03 (1.4 ns before the
+  mean) and on a late leaf in sign-10;
 - the inverter in front of the miso register's clock pin moves from its
   leaf of the spi_sclk tree to the spi clock multiplexer's output, about
   0.57 ns of tree earlier, since spi_miso missed its 40 ns output budget by

@@ -448,6 +448,15 @@ standard-cell area without fill, decap, pads and macros.
      - 0
      - 0 router violations, DRC clean, density included
      - 1.145 (sign-off figure)
+   * - sign-11
+     - clean clone, ``make signoff THREADS=14``, restarted at c3c5e6c in the tree stage
+     - in progress; tree and global route with the test-clock chains
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
 
 The records:
 
@@ -652,6 +661,11 @@ The records:
   synchronizer. The fill costs 0.422 ns of setup (fill-timing -0.302 ns).
   clk_core skew 0.971 ns, clk_link 1.528 ns. ``sign-10.png`` is its routed
   layout.
+- ``sign-11.rst``: ``make signoff THREADS=14`` from a clean clone, the
+  tree stage restarted at c3c5e6c: each test clock from the clk_core trunk
+  or the pad's own net, the link-reset synchronizer's delay sized (none),
+  and the capture-mode port registers on the global route at most 0.754 ns
+  from their mean (``flow/port_skew.tcl``).
 
 Trial scripts and patches
 -------------------------

@@ -1,0 +1,88 @@
+sign-11: ``make signoff`` of the repaired RTL with the test-clock chains, in progress
+===================================================================================
+
+The signing run of the repaired RTL with the flow's answer to sign-10's
+test-mode port skew (runs/sign-10.rst). A clean clone of main into an empty
+folder under /var/cache, with build/ a link to an empty build folder there,
+and::
+
+   make signoff THREADS=14 SIGNOFF_ARGS=--record
+
+The clone was first made at 10b178d and started at 22:36 on 2026-12-28.
+Synthesis, floorplan and placement finished at 22:48. The tree stage of
+10b178d failed in the test session (a segmentation fault in
+``get_property`` on the ends of a path search that the next search had
+freed) and, on its tree, the test-clock choice counted the miso register,
+which the inverted spi_sclk clocks, among the clk_core registers at 52 ns.
+Both were mended in 2459334, and the tree stage was started again at
+23:33. The test-clock choice of 2459334, tried by hand on the first
+attempt's tree (below), showed that no clk_core trunk net brings the link
+domain near the clk_core mean, and the second attempt was stopped by hand
+in its tree stage at 23:47. The clone was brought to c3c5e6c, which adds
+the pad chain, and the same command started again at 23:47:28 in the same folder: the
+flow's stages are redone when the content of their inputs changes, so
+synthesis, floorplan and placement were kept and the tree stage began
+again. c3c5e6c differs from 10b178d only in flow/cts_post.tcl,
+flow/eco_edits.tcl, flow/port_skew.tcl and flow/sta_load.tcl.
+
+Stages (``scripts/stage_times.py`` and the log; 14 threads)::
+
+   synthesis, floorplan, placement    22:36 to 22:48
+   tree and test-mode session         23:47:28 to 00:26:07
+   global route                       00:26:07 to 00:49:54
+   detailed route                     from 00:49:54
+
+Test-clock chains
+-----------------
+
+sign-10's capture-mode port skew came from the clk_link registers (runs/sign-10.rst).
+The link clock multiplexer lies beside them, at (1798, 1440) um on the
+first attempt's tree, 1.4 mm from the clk_core pad and 0.7 mm from the
+trunk's root (Manhattan), and the clk_link tree below it is seven to eight buffers deep
+(``make port-skew`` and a walk of the tree on that tree's test session,
+placement estimates, slow corner). From the best trunk net, the output of
+the trunk's second buffer, its test input came at 1.376 ns, 0.84 ns after
+the pad's output, and its registers at 2.946 to 3.438 ns against a
+clk_core mean of 2.697 ns. The test input may now also come from the pad's
+own net through a sg13g2_buf_16 beside the pad and a repeater every
+600 um; on the same tree that put the registers at 2.611 to 3.104 ns (at
+most 0.407 ns from the mean, against 0.741 from the trunk). On that tree
+with the pad chain (the choice run by hand), through the test session and a global route of its
+own, the capture-mode port registers lay at most 0.639 ns from their mean
+(shift 0.526 ns), against 0.883 ns with the trunk tap.
+
+The tree of this run chose, for each domain (``cts:`` lines of the log,
+placement estimates, slow corner, clk_core mean 2.475 ns)::
+
+   in0_clk   from the pad chain   2.315 to 2.625 ns, 0.160 ns from the mean at most
+   in1_clk   from the trunk       2.294 to 2.684 ns, 0.208
+   in2_clk   from the trunk       2.368 to 2.768 ns, 0.293
+   in3_clk   from the trunk       2.330 to 2.715 ns, 0.240
+   clk_link  from the pad chain   2.645 to 3.138 ns, 0.662
+   spi_sclk  from the trunk       2.125 to 2.942 ns, 0.467
+
+The test session put no buffer ahead of the link-reset synchronizer
+(``eco: link-reset synchronizer clock at 3.130 ns behind 0 buffers,
+port-register mean 2.649 ns``); sign-10's five fixed buffers had made it
+the latest port register, 1.84 ns after the mean.
+
+Port-register arrivals (``flow/port_skew.tcl``, slow corner; it selects
+6,483 capture-mode and 36 shift-mode registers, the counts that the
+sign-off command gave on sign-10's netlist):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Database, parasitics
+     - capture: mean, range
+     - worst from the mean
+     - shift: worst
+   * - 5_1_grt.odb, a global route of its own
+     - 3.063, 2.309 to 3.649
+     - 0.754 (input 0's ingress registers, early)
+     - see below
+
+The latest capture-mode registers on the global route are output 1's and
+2's ``bank_data`` registers (clk_core, 3.64 to 3.65 ns); the link domain is
+no longer at either end.
