@@ -81,8 +81,12 @@ sign-off command gave on sign-10's netlist):
    * - 5_1_grt.odb, a global route of its own
      - 3.063, 2.309 to 3.649
      - 0.754 (input 0's ingress registers, early)
-     - see below
+     - 0.810 (input 0's ``drop_gray[0]``, early; mean 3.119)
 
 The latest capture-mode registers on the global route are output 1's and
 2's ``bank_data`` registers (clk_core, 3.64 to 3.65 ns); the link domain is
-no longer at either end.
+no longer at either end. The earliest in both modes are input 0's
+registers, whose test clock the tree stage took from the pad chain: 0.160 ns
+from the clk_core mean at most on placement estimates, 0.75 to 0.81 ns
+early on the global route, where the clk_core trunk comes later against
+the chain's buffered wire.
