@@ -271,6 +271,48 @@ proc ::choose_test_tap { block inst core_taps core_mean } {
     $domain_mean $worst $core_mean]
 }
 
+# Each clock multiplexer drives its tree's first buffers through a
+# sg13g2_buf_16 beside it. On sign-11's first route the link clock
+# multiplexer, a sg13g2_mux2_2, drove its tree's two first buffers 0.65 and
+# 0.40 mm away at 0.53 ns of slew and took 0.57 ns from its test input to
+# its output (extracted, slow corner), against 0.18 ns on the tree stage's
+# placement estimates; the spi and input multiplexers took 0.28 to 0.35 ns.
+# The buffer takes the multiplexer's output net and its loads, so every
+# register of the domain moves by the same amount.
+proc ::mux_output_buffers { block } {
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![regexp {u_clock_reset\.(u_link|u_spi|g_in_clock\\?\[\d\\?\]\.u_in)_clock_mux\.u_cell$} $name] } {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if { $net eq "NULL" } {
+      error "cts: $name drives no net"
+    }
+    set suffix [string map {. _ [ _ ] _ \\ {}} $name]
+    set buffer [odb::dbInst_create $block $master clkbuf_mux_$suffix]
+    set stub [odb::dbNet_create $block clknet_mux_$suffix]
+    $stub setSigType CLOCK
+    $output disconnect
+    $output connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  if { $count != 6 } {
+    error "cts: $count clock multiplexers buffered, 6 expected"
+  }
+  estimate_parasitics -placement
+  puts "cts: a sg13g2_buf_16 behind each of the $count clock multiplexers"
+}
+::mux_output_buffers $block
+
 lassign [::arrival_range clk_core] core_min core_mean core_max
 set core_taps [::core_tree_taps $block]
 puts [format "cts: clk_core registers %.3f to %.3f ns, mean %.3f; %d clk_core tree nets to tap" \
