@@ -25,12 +25,21 @@ synthesis, floorplan and placement were kept and the tree stage began
 again. c3c5e6c differs from 10b178d only in flow/cts_post.tcl,
 flow/eco_edits.tcl, flow/port_skew.tcl and flow/sta_load.tcl.
 
-Stages (``scripts/stage_times.py`` and the log; 14 threads)::
+Stages of this third attempt (the log; 14 threads)::
 
    synthesis, floorplan, placement    22:36 to 22:48
-   tree and test-mode session         23:47:28 to 00:26:07
+   tree and test-mode session         23:47:28 to 00:26:07 (tree 37:02)
    global route                       00:26:07 to 00:49:54
-   detailed route                     from 00:49:54
+   detailed route                     00:49:54 to 01:54:54 (first route 40:06, one antenna pass)
+   ECO round 1                        from 01:54:54, stopped by hand at 02:11
+
+Its first route gave the measurement below that led to the multiplexer
+buffer of 6794087, and the run was stopped by hand in ECO round 1, whose
+first session had read func setup -0.634 ns and hold +0.004 ns on the
+route's extraction, removed 167 of 1,306 hold cells by the hold recovery
+and buffered 32 register clock pins. The clone was brought to 6794087,
+which differs from c3c5e6c only in flow/cts_post.tcl, and the same command
+started again at 02:11:49, from the tree stage.
 
 Test-clock chains
 -----------------
@@ -82,6 +91,10 @@ sign-off command gave on sign-10's netlist):
      - 3.063, 2.309 to 3.649
      - 0.754 (input 0's ingress registers, early)
      - 0.810 (input 0's ``drop_gray[0]``, early; mean 3.119)
+   * - 5_route_base.odb, extracted (wire capacitance x 1.12)
+     - 2.775, 2.112 to 3.800
+     - 1.025 (egress 3's ``data_q[0]``, late; 7 registers over 1.0)
+     - 0.893 (egress 3's ``begun_toggle``, late; mean 2.905)
 
 The latest capture-mode registers on the global route are output 1's and
 2's ``bank_data`` registers (clk_core, 3.64 to 3.65 ns); the link domain is
@@ -90,3 +103,17 @@ registers, whose test clock the tree stage took from the pad chain: 0.160 ns
 from the clk_core mean at most on placement estimates, 0.75 to 0.81 ns
 early on the global route, where the clk_core trunk comes later against
 the chain's buffered wire.
+
+On the extraction of the first route the link side is again the latest:
+egress 3's registers, begun_toggle of outputs 2 and 3, output 3's FIFO
+read side and the two reset synchronizers at 3.77 to 3.80 ns, against a
+mean of 2.775 ns. The link clock multiplexer's test input comes at
+1.322 ns (the pad chain: buffer at 0.608 to 0.880 ns, repeater at 1.014 to
+1.254 ns) and its output at 1.894 ns: the sg13g2_mux2_2 drives the
+clk_link tree's two first buffers, 0.65 and 0.40 mm away, at 0.53 ns of
+slew. The spi and input 0 and 1 multiplexers take 0.35, 0.32 and 0.28 ns.
+The tree stage's placement estimates had given the link multiplexer
+0.18 ns. 6794087 puts a sg13g2_buf_16 behind each of the six clock
+multiplexers after the tree; on the first attempt's tree with placement
+estimates it moves the link domain to 2.427 to 2.920 ns (from 2.611 to
+3.104), 0.270 ns from the clk_core mean at most.
