@@ -39,7 +39,11 @@ first session had read func setup -0.634 ns and hold +0.004 ns on the
 route's extraction, removed 167 of 1,306 hold cells by the hold recovery
 and buffered 32 register clock pins. The clone was brought to 6794087,
 which differs from c3c5e6c only in flow/cts_post.tcl, and the same command
-started again at 02:11:49, from the tree stage.
+started again at 02:11:49, from the tree stage. This fourth attempt::
+
+   tree and test-mode session         02:11:49 to 02:56 (tree 42:48)
+   global route                       to 03:18:43
+   detailed route                     from 03:18:43
 
 Test-clock chains
 -----------------
@@ -60,7 +64,7 @@ with the pad chain (the choice run by hand), through the test session and a glob
 own, the capture-mode port registers lay at most 0.639 ns from their mean
 (shift 0.526 ns), against 0.883 ns with the trunk tap.
 
-The tree of this run chose, for each domain (``cts:`` lines of the log,
+The third attempt's tree chose, for each domain (``cts:`` lines of the log,
 placement estimates, slow corner, clk_core mean 2.475 ns)::
 
    in0_clk   from the pad chain   2.315 to 2.625 ns, 0.160 ns from the mean at most
@@ -95,6 +99,10 @@ sign-off command gave on sign-10's netlist):
      - 2.775, 2.112 to 3.800
      - 1.025 (egress 3's ``data_q[0]``, late; 7 registers over 1.0)
      - 0.893 (egress 3's ``begun_toggle``, late; mean 2.905)
+   * - with the multiplexer buffers (6794087): 5_1_grt.odb, a global route of its own
+     - 3.030, 2.267 to 3.663
+     - 0.763 (input 0's ingress registers, early)
+     - 0.765 (input 0's ``drop_gray[0]``, early; mean 3.032)
 
 The latest capture-mode registers on the global route are output 1's and
 2's ``bank_data`` registers (clk_core, 3.64 to 3.65 ns); the link domain is
@@ -117,3 +125,13 @@ The tree stage's placement estimates had given the link multiplexer
 multiplexers after the tree; on the first attempt's tree with placement
 estimates it moves the link domain to 2.427 to 2.920 ns (from 2.611 to
 3.104), 0.270 ns from the clk_core mean at most.
+
+The fourth attempt's tree, with the multiplexer buffers, chose the pad
+chain for input 0 and the link domain and trunk nets for the others, and
+put the link domain at 2.461 to 2.954 ns against a clk_core mean of
+2.475 ns, 0.478 ns from it at most (placement estimates; 2.645 to 3.138 ns
+in the third attempt). Its test session again put no buffer ahead of the
+link-reset synchronizer (2.950 ns against a port-register mean of
+2.628 ns). On its global route the latest capture-mode registers are
+output 1's ``bank_data`` (clk_core) and the earliest input 0's registers,
+as in the third attempt.
