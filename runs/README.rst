@@ -449,8 +449,8 @@ standard-cell area without fill, decap, pads and macros.
      - 0 router violations, DRC clean, density included
      - 1.145 (sign-off figure)
    * - sign-11
-     - clean clone, ``make signoff THREADS=14``, restarted at c3c5e6c in the tree stage
-     - in progress; tree and global route with the test-clock chains
+     - clean clone, ``make signoff THREADS=14``, restarted at 6794087 in the tree stage
+     - no verdict; first route with the test-clock chains and multiplexer buffers; port registers 0.766 ns (capture) and 0.681 ns (shift) from their mean, own script
      - see record
      - see record
      - see record
@@ -662,10 +662,11 @@ The records:
   clk_core skew 0.971 ns, clk_link 1.528 ns. ``sign-10.png`` is its routed
   layout.
 - ``sign-11.rst``: ``make signoff THREADS=14`` from a clean clone, the
-  tree stage restarted at c3c5e6c: each test clock from the clk_core trunk
-  or the pad's own net, the link-reset synchronizer's delay sized (none),
-  and the capture-mode port registers on the global route at most 0.754 ns
-  from their mean (``flow/port_skew.tcl``).
+  tree stage restarted at 6794087: each test clock from the clk_core trunk
+  or the pad's own net, a buffer behind each clock multiplexer, the
+  link-reset synchronizer's delay sized (none). On the extraction of the
+  first route the port registers lie 0.766 ns (capture) and 0.681 ns
+  (shift) from their mean (``flow/port_skew.tcl``); no verdict.
 
 Trial scripts and patches
 -------------------------

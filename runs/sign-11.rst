@@ -43,7 +43,9 @@ started again at 02:11:49, from the tree stage. This fourth attempt::
 
    tree and test-mode session         02:11:49 to 02:56 (tree 42:48)
    global route                       to 03:18:43
-   detailed route                     from 03:18:43
+   detailed route                     03:18:43 to 04:22:46 (first route 41:42, one antenna pass)
+   ECO round 1                        from 04:22:46 (func setup -0.502 ns, hold -0.002 ns
+                                      on the route's extraction; 183 hold cells removed)
 
 Test-clock chains
 -----------------
@@ -103,6 +105,10 @@ sign-off command gave on sign-10's netlist):
      - 3.030, 2.267 to 3.663
      - 0.763 (input 0's ingress registers, early)
      - 0.765 (input 0's ``drop_gray[0]``, early; mean 3.032)
+   * - with the multiplexer buffers: 5_route_base.odb, extracted (wire capacitance x 1.12)
+     - 2.735, 2.164 to 3.501
+     - 0.766 (egress 3's ``begun_toggle``, late; none over 0.9)
+     - 0.681 (the same register, late; mean 2.820)
 
 The latest capture-mode registers on the global route are output 1's and
 2's ``bank_data`` registers (clk_core, 3.64 to 3.65 ns); the link domain is
@@ -135,3 +141,17 @@ link-reset synchronizer (2.950 ns against a port-register mean of
 2.628 ns). On its global route the latest capture-mode registers are
 output 1's ``bank_data`` (clk_core) and the earliest input 0's registers,
 as in the third attempt.
+
+On the extraction of the fourth attempt's first route the capture-mode
+port registers lie 0.766 ns from their mean at most, against 1.025 ns on
+the third attempt's and 1.839 ns in sign-10's sign-off, and the shift-mode
+ones 0.681 ns (0.893, 1.345). The latest are again on the link side
+(egress 3, begun_toggle of outputs 2 and 3, the reset synchronizers at
+3.47 to 3.50 ns) and the earliest input 0's registers (2.164 ns, 0.571 ns
+before the mean). These are the project's own reading before the ECO; the
+ECO rounds still follow, and the sign-off command has not read this
+layout.
+
+The run was still in ECO round 1 when the record was last written; a
+whole run of this flow takes about ten hours here (sign-10), so no
+verdict was reached.
