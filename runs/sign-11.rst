@@ -1,5 +1,5 @@
-sign-11: ``make signoff`` of the repaired RTL with the test-clock chains, in progress
-===================================================================================
+sign-11: ``make signoff`` of the repaired RTL with the test-clock chains, no verdict
+====================================================================================
 
 The signing run of the repaired RTL with the flow's answer to sign-10's
 test-mode port skew (runs/sign-10.rst). A clean clone of main into an empty
