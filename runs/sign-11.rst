@@ -152,6 +152,19 @@ before the mean). These are the project's own reading before the ECO; the
 ECO rounds still follow, and the sign-off command has not read this
 layout.
 
-The run was still in ECO round 1 when the record was last written; a
+ECO round 1 of the fourth attempt, on its own extraction::
+
+   eco: antenna pass 1, 36 violating nets before, 0 after
+   eco-check func setup 0.112 hold 0.095 rules 5
+   eco-check capture setup 1.525 hold 0.095 rules 5
+   eco-check shift setup 1.525 hold 0.093 rules 5
+   egress-check slow setup 0.136 eg3_data[0] margin 0.10
+   egress-check fast hold 0.171 eg0_data[2] margin 0.05
+
+Timing met its margins in round 1 (sign-10's round 1 left func setup at
+-0.883 ns), with five design-rule misses for round 2. The port registers
+were not read on round 1's database.
+
+The run was in ECO round 2 when the record was last written; a
 whole run of this flow takes about ten hours here (sign-10), so no
 verdict was reached.
