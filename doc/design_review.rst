@@ -123,7 +123,8 @@ checks ran in the same run on the same layout.
      - serious
      - A head for a released slice is dropped and counted. Each link's
        slice numbers are checked for steps of one. The timeout is bounded
-       by the link skew and by 10.8 N - 9.0 us.
+       by the link skew and by (4 N - 3) S - 0.9 us, S the slice interval
+       on a link (10.8 N - 9.0 us at full length).
      - +test=errors, link skew beyond the timeout for four slices, a lost
        fragment, a duplicated fragment, a late fragment and a slice number
        with bit 15 flipped. The delivery check of every run fails a slice

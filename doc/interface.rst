@@ -411,10 +411,12 @@ arrives later is dropped. The slice then drains as described in `Egress`_
 and is counted in OUT_SLICES and OUT_TIMEOUTS.
 
 TIMEOUT must be longer than the largest skew between the links plus one
-fragment time (2.7 us at full length), and shorter than 10.8 x N - 9.0 us
-(34.2 us at N = 4), above which a link that stops sending fills the
-descriptors. The reset value 0x0100 (30.3 us) meets both limits for a skew
-of up to 27 us.
+fragment time (2.7 us at full length), and shorter than
+(4 x N - 3) x S - 0.9 us, where S is the time from one slice head to the
+next on a link (34.2 us at N = 4 with full-length fragments, S = 2.7 us),
+above which a link that stops sending fills the descriptors. The reset
+value 0x0100 (30.3 us) meets both limits at full length for a skew of up
+to 27 us.
 
 
 SPI port

@@ -766,15 +766,23 @@ therefore exceed the largest skew between the links plus 2.68 us, plus the
 age step of 16 core cycles (0.12 us) and the few cycles of the FIFOs and
 assigner.
 
-A link that stops sending leaves every slice incomplete. Each output then
-receives a slice every 10.8 us, and each slice holds its slot for the
-timeout T, then its drain and its hold. The drain of three full fragments
-and one missing one takes 3 x 269 + 13 = 820 link cycles, 8.2 us, and the
-hold ends at most 0.8 us after the last nibble, 9.0 us in all. Slots in use
-per output are (T + 9.0 us) / 10.8 us, which must stay at or below N, so
-T <= 10.8 N - 9.0 us, 34.2 us at N = 4. The reset value,
-256 x 16 x 7.407 ns = 30.3 us, meets it and leaves room for a skew of
-about 27 us.
+A link that stops sending leaves every slice incomplete, and every slice
+waits for its timeout. Let S be the time from one slice head to the next on
+a link: one fragment time plus the idle cycles between fragments, 2.7 us at
+full length. Each output then receives a slice every 4 x S, and each slice
+holds its slot for the timeout T, then its drain and its hold. The drain of
+three fragments and one missing one takes under 3 x S plus 13 link cycles,
+and the hold ends at most 0.8 us after the last nibble (`Drained-slot
+hold`_), 3 x S + 0.9 us in all. Slots in use per output are
+(T + 3 x S + 0.9 us) / (4 x S), which must stay at or below N, so
+T <= (4 x N - 3) x S - 0.9 us. At full length (3 x 269 + 13 = 820 link
+cycles of drain, 8.2 us, and 9.0 us with the hold) this is 10.8 N - 9.0 us,
+34.2 us at N = 4; for slices of 8-byte fragments with two idle cycles after
+each (S = 30 link cycles) it is 3.0 us at N = 4 and 7.8 us at N = 8. The
+bound has some margin, since the hold of a short slice often ends sooner.
+The reset value, 256 x 16 x 7.407 ns = 30.3 us, meets it at full length and
+leaves room for a skew of about 27 us; with shorter fragments TIMEOUT must
+be set lower, to the bound for their S.
 
 
 Credit latency
