@@ -108,12 +108,18 @@ $(FLOW_RESULTS)/5_route_base.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 # (eco_rounds.sh): functional setup, hold and design rules, then test-mode
 # hold and a route of the changed nets only; each round ends with the timing
 # of every mode on the extraction of its own route, and the rounds stop once
-# it is met, at most four. sign-07 stopped after three with one output that
+# it is met, at most six. sign-07 stopped after three with one output that
 # its third route had put 0.02 pF over its limit, and a fourth round met every
-# margin (runs/sign-07.rst). The flow's final steps then read the result as 5_route.odb.
+# margin (runs/sign-07.rst). In sign-12 (runs/sign-12.rst) rounds 3 and 4 met
+# timing with no design-rule miss but each missed one margin by a few
+# picoseconds (hold 0.048 ns, then setup 0.092 ns): each round repairs to the
+# margins on the extraction of the route before it, and its own full route
+# moves the paths left at a margin. The cap only ends a run that has not met;
+# the rounds before it are the same at any cap. The flow's final steps then
+# read the result as 5_route.odb.
 # A run stopped in round N resumes there with ECO_FROM_ROUND=N in the environment
 # (eco_rounds.sh), which no stage stamp holds
-ECO_ROUNDS = 4
+ECO_ROUNDS = 6
 # hold recovery ahead of round 1 (eco_rounds.sh, runs/hold-recovery.rst): hold
 # cells with slack to spare over their own delay are taken out before the repair
 ECO_HOLD_RECOVERY = 1

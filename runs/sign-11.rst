@@ -152,7 +152,7 @@ before the mean). These are the project's own reading before the ECO; the
 ECO rounds still follow, and the sign-off command has not read this
 layout.
 
-ECO round 1 of the fourth attempt, on its own extraction::
+The last ECO round read in the fourth attempt, on its own extraction::
 
    eco: antenna pass 1, 36 violating nets before, 0 after
    eco-check func setup 0.112 hold 0.095 rules 5
@@ -161,10 +161,14 @@ ECO round 1 of the fourth attempt, on its own extraction::
    egress-check slow setup 0.136 eg3_data[0] margin 0.10
    egress-check fast hold 0.171 eg0_data[2] margin 0.05
 
-Timing met its margins in round 1 (sign-10's round 1 left func setup at
--0.883 ns), with five design-rule misses for round 2. The port registers
-were not read on round 1's database.
+These lines were first recorded here as round 1's. sign-12
+(runs/sign-12.rst) repeats this attempt to the picosecond up to its global
+route, and its round 1 ends with func setup 0.176 ns, hold 0.049 ns and two
+design-rule misses, and its round 2 with the timing, rules and egress
+figures above, so these are most likely round 2's; the antenna line above
+is round 1's in sign-12. The log of this attempt was not kept, so this was
+not read from it.
 
-The run was in ECO round 2 when the record was last written; a
+The run was still in the ECO when the record was last written; a
 whole run of this flow takes about ten hours here (sign-10), so no
 verdict was reached.
