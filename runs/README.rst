@@ -457,6 +457,15 @@ standard-cell area without fill, decap, pads and macros.
      - see record
      - see record
      - see record
+   * - sign-12
+     - 330516f, clean clone, ``make signoff THREADS=14``; the ECO resumed at round 5 with ec48145 (cap of six rounds)
+     - in progress; ECO round 4 met timing and rules, func setup 0.092 ns under the 0.1 ns margin
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
 
 The records:
 
@@ -667,6 +676,11 @@ The records:
   link-reset synchronizer's delay sized (none). On the extraction of the
   first route the port registers lie 0.766 ns (capture) and 0.681 ns
   (shift) from their mean (``flow/port_skew.tcl``); no verdict.
+- ``sign-12.rst``: ``make signoff THREADS=14`` from a clean clone of
+  330516f, the flow of 6794087; the ECO resumed at round 5 after its cap
+  was raised to six rounds (ec48145). Port registers on ECO round 1's
+  database 0.793 ns (capture) and 0.698 ns (shift) from their mean, own
+  script.
 
 Trial scripts and patches
 -------------------------

@@ -1,0 +1,107 @@
+sign-12: ``make signoff`` of the repaired RTL with the test-clock chains
+========================================================================
+
+The signing run of the repaired RTL with the flow of 6794087 (each test
+clock from the clk_core trunk or the clk_core pad's own net, a
+sg13g2_buf_16 behind each clock multiplexer, the link-reset synchronizer's
+clock delay sized against the port-register mean). A clean clone of main at
+330516f into an empty folder under /var/cache, with build/ a link to an
+empty build folder there, and::
+
+   make signoff THREADS=14 SIGNOFF_ARGS=--record
+
+started at 14:57:53 on 2026-12-29. The flow of 330516f is that of 6794087;
+the commits after it change documents only. During ECO round 2 the clone
+was brought to f4c6664, which changes documents and signoff/pending only
+(the two test-mode port-skew rows leave, below); no stage reads either, so
+no stage was redone. The ECO's round cap was then raised in ec48145 (below).
+
+Stages (the log and the results' dates; 14 threads)::
+
+   synthesis, floorplan, placement    14:57:53 to 15:06:37
+   tree and test-mode session         to 15:31:16
+   global route                       to 15:43:13
+   detailed route                     to 16:08:19 (24:48, no antenna violation left)
+   ECO round 1                        16:08:19 to 16:44:01
+   ECO round 2                        16:44:01 to 17:16:44
+   ECO round 3                        17:16:44 to 17:54:43
+   ECO round 4                        17:54:43 to 18:43:55; the ECO ended short of a margin
+   ECO round 5                        from 18:53:07, resumed with ec48145
+
+Every stage ran 1.4 to 2.6 times as fast as in sign-11 on the machine of
+that session (tree 24 against 43 minutes, detailed route 25 against 64).
+Up to its first route this run repeats sign-11's fourth attempt: the same
+tree choices and, on the global route, the same port-register figures to
+the picosecond (capture 0.763 ns, shift 0.765 ns from the mean,
+``flow/port_skew.tcl``).
+
+ECO
+---
+
+The rounds, each on the extraction of its own route (setup at the slow
+corner, hold at the fast one; rules are slew and capacitance misses off
+the pads; egress outputs one corner a session)::
+
+   hold recovery: 183 hold cells removed ahead of round 1
+   round 1: 62 limit buffers, 13 + 258 hold buffers, 748 cells added, resized or moved
+            antenna pass 1: 36 violating nets before, 0 after
+            func setup 0.176 hold 0.049 rules 2; capture/shift setup 1.553 hold 0.049/0.051
+            egress setup 0.139 (eg3_data[0]), hold 0.171 (eg0_data[2])
+   round 2: 12 limit buffers, 1 + 34 hold buffers, 107 cells
+            antenna pass 1: 9 before, 0 after
+            func setup 0.112 hold 0.095 rules 5; capture/shift setup 1.525 hold 0.095/0.093
+            egress setup 0.136, hold 0.171
+   round 3: 5 limit buffers, 13 hold buffers, 13 cells
+            antenna pass 2: 1 before, 0 after
+            func setup 0.294 hold 0.048 rules 0; capture/shift setup 1.548 hold 0.048/0.097
+            egress setup 0.136, hold 0.171
+   round 4: 2 limit buffers, 1 + 13 hold buffers, 12 cells
+            antenna pass 1: 7 before, 1 after; pass 2: 1 before, 0 after
+            func setup 0.092 hold 0.089 rules 0; capture/shift setup 1.522 hold 0.089/0.097
+            egress setup 0.136, hold 0.171
+
+Round 1 left two slew misses (``_44119_``, 2.69 against 2.51 ns) and
+round 2 five (a crossbar net into output 3's FIFO entries, 2.61 ns); each
+full route moves nets that the round before left within its margin. The
+hold of rounds 1 and 3 lies 1 and 2 ps under the 0.05 ns margin that the
+rounds stop at; the hold repair works to that same margin on the
+extraction before the route, and the route moves it by a few picoseconds.
+Round 4 repaired that hold and its route left func setup at 0.092 ns
+(output 1's ``flight_last[0]``, 0.09 ns on a report of the round's database
+with its slow extraction), 8 ps under the 0.1 ns margin, and the ECO ended
+after its fourth and last round with ``eco: timing met after 4 rounds but
+short of the 0.1 ns setup or 0.05 ns hold margin that fill and antenna
+repair may take``, make stopping at 18:49.
+
+ec48145 raises the cap to six rounds (flow/flow.mk); the cap only ends a
+run that has not met, so rounds 1 to 4 are those that an unbroken run of
+ec48145 gives. No stage's inputs changed, and::
+
+   ECO_FROM_ROUND=5 make signoff THREADS=14 SIGNOFF_ARGS=--record
+
+in the same clone, brought to ec48145, resumed at round 5 from round 4's
+database at 18:53:07 (``eco: resumed at round 5 ...``), keeping every
+stage before it.
+
+sign-11's record gives ``func setup 0.112 hold 0.095 rules 5`` as its ECO
+round 1; these are this run's round 2 figures, and its round 1 had ended
+before them.
+
+Port registers
+--------------
+
+``flow/port_skew.tcl`` at the slow corner on round 1's database and its own
+extraction: the capture-mode port registers (6,483) lie at 2.155 to
+3.507 ns against a mean of 2.714 ns, 0.793 ns from it at most; the
+shift-mode ones (36) 0.698 ns from their mean of 2.801 ns. The latest are
+the link-credit reset synchronizer and output 3's FIFO write-pointer
+synchronizer (3.47 ns), the earliest input 0's ingress registers
+(2.155 ns). The sign-off limit is 1.2 ns; on these figures the two
+``daphnite:clocks`` rows left signoff/pending in f4c6664.
+
+Where the run stands
+--------------------
+
+This record was last written while ECO round 5 ran; the final steps, the
+sign-off command and the project's checks had not yet run, and no verdict
+exists.
