@@ -459,7 +459,7 @@ standard-cell area without fill, decap, pads and macros.
      - see record
    * - sign-12
      - 330516f, clean clone, ``make signoff THREADS=14``; the ECO resumed at round 5 with ec48145 (cap of six rounds)
-     - in progress; ECO round 4 met timing and rules, func setup 0.092 ns under the 0.1 ns margin
+     - in progress; ECO met with margin in round 5, sign-off command running
      - see record
      - see record
      - see record

@@ -26,7 +26,9 @@ Stages (the log and the results' dates; 14 threads)::
    ECO round 2                        16:44:01 to 17:16:44
    ECO round 3                        17:16:44 to 17:54:43
    ECO round 4                        17:54:43 to 18:43:55; the ECO ended short of a margin
-   ECO round 5                        from 18:53:07, resumed with ec48145
+   ECO round 5                        18:53:07 to 19:24:04, met with margin
+   final steps, GDS with fill         19:24:04 to 19:35:47
+   sign-off command, project checks   from 19:35:47
 
 Every stage ran 1.4 to 2.6 times as fast as in sign-11 on the machine of
 that session (tree 24 against 43 minutes, detailed route 25 against 64).
@@ -59,6 +61,10 @@ the pads; egress outputs one corner a session)::
             antenna pass 1: 7 before, 1 after; pass 2: 1 before, 0 after
             func setup 0.092 hold 0.089 rules 0; capture/shift setup 1.522 hold 0.089/0.097
             egress setup 0.136, hold 0.171
+   round 5: antenna pass 1: 2 before, 0 after
+            func setup 0.207 hold 0.099 rules 0; capture/shift setup 1.544 hold 0.099/0.099
+            egress setup 0.144 (eg3_data[0]), hold 0.171 (eg0_data[2])
+   eco: met with margin after round 5 at 19:24:04
 
 Round 1 left two slew misses (``_44119_``, 2.69 against 2.51 ns) and
 round 2 five (a crossbar net into output 3's FIFO entries, 2.61 ns); each
@@ -99,9 +105,25 @@ synchronizer (3.47 ns), the earliest input 0's ingress registers
 (2.155 ns). The sign-off limit is 1.2 ns; on these figures the two
 ``daphnite:clocks`` rows left signoff/pending in f4c6664.
 
+On round 5's database, the ECO's result, and its own extraction the
+capture-mode port registers lie at 2.154 to 3.492 ns against a mean of
+2.714 ns, 0.777 ns from it at most (latest output 3's FIFO write-pointer
+synchronizer and read side, 3.456 ns), and the shift-mode ones 0.690 ns
+from their mean of 2.802 ns.
+
+``sign-12.png`` is the routed layout, ``flow/layout_png.py`` on
+6_final.odb.
+
 Where the run stands
 --------------------
 
-This record was last written while ECO round 5 ran; the final steps, the
-sign-off command and the project's checks had not yet run, and no verdict
-exists.
+This record was last written while the sign-off command and the
+project's checks ran. Those finished by then::
+
+   scan_shift: PASS 16 chains, 10189 flip-flops, 837 shift cycles at 40 ns
+   four_state: PASS egI_clk, egI_frame, egI_data and spi_miso known from 50 ns to 3 us
+   PASS  spare-distance: 169.4 um farthest from a group, 134 groups, 4 channels with at least 10 groups each, channel spacing up to 158.3 um
+   PASS  utilization: floorplan 52.08%, 6_final.odb 58.18%, die 2580 x 2580 um, core 1822.6 x 1822.0 um
+   PASS  ir-workload: VDD 8.33 mV (0.69%), VSS 7.38 mV (0.62%), limit 2.0% each, 49.51 mW at 1.25 times (39.61 mW core, 125.13 mW of I/O cells left off the grid), workload activity of workload.vcd, extracted parasitics
+
+No verdict existed yet.
