@@ -459,7 +459,7 @@ standard-cell area without fill, decap, pads and macros.
      - see record
    * - sign-12
      - 330516f, clean clone, ``make signoff THREADS=14``; the ECO resumed at round 5 with ec48145 (cap of six rounds)
-     - in progress; ECO met with margin in round 5, sign-off command running
+     - every stage to GDS, sign-off and own checks; SIGNOFF PASS; port skew 0.707 ns (capture and shift, slow, sign-off figure)
      - see record
      - see record
      - see record
@@ -678,9 +678,9 @@ The records:
   (shift) from their mean (``flow/port_skew.tcl``); no verdict.
 - ``sign-12.rst``: ``make signoff THREADS=14`` from a clean clone of
   330516f, the flow of 6794087; the ECO resumed at round 5 after its cap
-  was raised to six rounds (ec48145). Port registers on ECO round 1's
-  database 0.793 ns (capture) and 0.698 ns (shift) from their mean, own
-  script.
+  was raised to six rounds (ec48145). SIGNOFF PASS, the first signed-off
+  layout of the repaired RTL; clk_core port skew 0.707 ns in capture and
+  shift at the slow corner. ``sign-12.png`` is its routed layout.
 
 Trial scripts and patches
 -------------------------

@@ -1,5 +1,5 @@
-sign-12: ``make signoff`` of the repaired RTL with the test-clock chains
-========================================================================
+sign-12: ``make signoff`` of the repaired RTL with the test-clock chains, SIGNOFF PASS
+======================================================================================
 
 The signing run of the repaired RTL with the flow of 6794087 (each test
 clock from the clk_core trunk or the clk_core pad's own net, a
@@ -114,11 +114,36 @@ from their mean of 2.802 ns.
 ``sign-12.png`` is the routed layout, ``flow/layout_png.py`` on
 6_final.odb.
 
+Verdict
+-------
+
+The sign-off command, started at 19:35:47 with the project's checks
+beside it, ended at about 20:42 with::
+
+   SIGNOFF PASS daphnite: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   figures: bench_throughput_pct=100 synth_cells=47738 die_area_um2=6.6564e+06
+   core_area_um2=3.3206e+06 cell_area_um2=1.1371e+06 wire_length_um=3.6815e+06
+   power_mw=108.12 period_ns=7.407 setup_slack_ns=0.14377 hold_slack_ns=0.098534
+   timed_endpoints=67166
+
+crossings passed 20 of 20 items with the entry of a7b682f, and clocks 50 of
+50. The test-mode port skew items (report.json)::
+
+   port_skew/capture/slow_1p08V_125C/clk_core: 0.70696 ns (at most 1.2), u_core.g_output[3].u_egress.begun_toggle$_DFFE_PN0P_/CLK at 3.293, mean 2.586
+   port_skew/capture/typ_1p20V_25C/clk_core:   0.5044 ns, egress 3's data_q[0] at 2.143, mean 1.639
+   port_skew/capture/fast_1p32V_m40C/clk_core: 0.39403 ns, egress 3's data_q[0] at 1.487, mean 1.093
+   port_skew/shift/slow_1p08V_125C/clk_core:   0.70696 ns, egress 3's begun_toggle at 3.293, mean 2.586
+   port_skew/shift/typ_1p20V_25C/clk_core:     0.50395 ns
+   port_skew/shift/fast_1p32V_m40C/clk_core:   0.39237 ns
+
+``--record`` wrote the run's figures to runs/signoff.csv, which is
+committed with them. The sign-off command read the clone at ec48145.
+
 Where the run stands
 --------------------
 
-This record was last written while the sign-off command and the
-project's checks ran. Those finished by then::
+The project's checks that had finished when this record was last written::
 
    scan_shift: PASS 16 chains, 10189 flip-flops, 837 shift cycles at 40 ns
    four_state: PASS egI_clk, egI_frame, egI_data and spi_miso known from 50 ns to 3 us
@@ -126,4 +151,4 @@ project's checks ran. Those finished by then::
    PASS  utilization: floorplan 52.08%, 6_final.odb 58.18%, die 2580 x 2580 um, core 1822.6 x 1822.0 um
    PASS  ir-workload: VDD 8.33 mV (0.69%), VSS 7.38 mV (0.62%), limit 2.0% each, 49.51 mW at 1.25 times (39.61 mW core, 125.13 mW of I/O cells left off the grid), workload activity of workload.vcd, extracted parasitics
 
-No verdict existed yet.
+The fill-timing, antenna-strict and clock-report checks had not finished.
