@@ -459,13 +459,13 @@ standard-cell area without fill, decap, pads and macros.
      - see record
    * - sign-12
      - 330516f, clean clone, ``make signoff THREADS=14``; the ECO resumed at round 5 with ec48145 (cap of six rounds)
-     - every stage to GDS, sign-off and own checks; SIGNOFF PASS; port skew 0.707 ns (capture and shift, slow, sign-off figure)
+     - every stage to GDS, sign-off and own checks; SIGNOFF PASS (port skew 0.707 ns in capture and shift, slow), fill-timing FAIL
+     - +0.144 (sign-off figure); egress +0.144 (eg3_data[0]); -0.428 with the fill
      - see record
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
+     - +0.099 (sign-off figure); +0.063 with the fill (shift, fast)
+     - 0
+     - 0 router violations, DRC clean, density included
+     - 1.137 (sign-off figure)
 
 The records:
 

@@ -140,15 +140,112 @@ crossings passed 20 of 20 items with the entry of a7b682f, and clocks 50 of
 ``--record`` wrote the run's figures to runs/signoff.csv, which is
 committed with them. The sign-off command read the clone at ec48145.
 
-Where the run stands
+The project's checks
 --------------------
 
-The project's checks that had finished when this record was last written::
+Beside the sign-off command, in the same ``make signoff``::
 
    scan_shift: PASS 16 chains, 10189 flip-flops, 837 shift cycles at 40 ns
    four_state: PASS egI_clk, egI_frame, egI_data and spi_miso known from 50 ns to 3 us
    PASS  spare-distance: 169.4 um farthest from a group, 134 groups, 4 channels with at least 10 groups each, channel spacing up to 158.3 um
    PASS  utilization: floorplan 52.08%, 6_final.odb 58.18%, die 2580 x 2580 um, core 1822.6 x 1822.0 um
    PASS  ir-workload: VDD 8.33 mV (0.69%), VSS 7.38 mV (0.62%), limit 2.0% each, 49.51 mW at 1.25 times (39.61 mW core, 125.13 mW of I/O cells left off the grid), workload activity of workload.vcd, extracted parasitics
+   PASS  antenna-strict: no violation with metal ratio over 220, strict deck
+   FAIL  fill-timing: 2 negative slacks, first setup -0.4276 ns at u_core.g_output[1].u_output.flight_last[0]$_DFF_PN0_/D, func, slow, with fill (248 s)
 
-The fill-timing, antenna-strict and clock-report checks had not finished.
+make ended with an error at about 20:52, from fill-timing alone; the
+sign-off command had given its verdict before. fill-timing: the fill of
+6_final.gds, extracted on a grounded net, raises the capacitance of
+56,155 of 56,481 nets, 569.45 to 651.94 pF (+14.5%). Worst slack with the
+fill, without it in parentheses::
+
+   mode     corner            setup             hold     egress setup      egress hold
+   func     slow   -0.428 (+0.144)  +0.226 (+0.323)  +0.057 (+0.144)  +1.162 (+1.145)
+   func     fast   +1.941 (+1.969)  +0.079 (+0.099)  +1.941 (+1.969)  +0.175 (+0.171)
+   mbist    slow   -0.428 (+0.144)  +0.226 (+0.323)  +0.057 (+0.144)  +1.162 (+1.145)
+   mbist    fast   +1.941 (+1.969)  +0.079 (+0.099)  +1.941 (+1.969)  +0.175 (+0.171)
+   shift    slow   +1.366 (+1.544)  +0.186 (+0.252) +18.162 (+18.660)  +7.135 (+6.885)
+   shift    fast   +5.559 (+5.631)  +0.063 (+0.099) +24.182 (+24.372)  +2.773 (+2.698)
+   capture  slow   +1.366 (+1.544)  +0.226 (+0.323) +18.162 (+18.660)  +7.134 (+6.885)
+   capture  fast   +5.559 (+5.631)  +0.077 (+0.099) +24.182 (+24.372)  +2.773 (+2.698)
+
+The miss is output 1's ``flight_last[0]`` (from ``wr_room`` of its FIFO),
+the ECO's worst register-to-register path at +0.207 ns without the fill;
+why the fill costs it 0.63 ns was not read on this layout. The egress
+setup with the fill, +0.057 ns, meets but is under its 0.1 ns margin.
+Every hold meets with the fill, where sign-10's capture hold missed by
+0.008 ns. signoff/pending lists the check with these figures.
+
+The clock report (``make clocks STAGE=6_final``, slow corner, extracted)::
+
+   clock      sinks        count  min (ns)      mean       max      skew
+   clk_core   registers     6342     2.477     2.813     3.406     0.929
+   clk_core   srams            9     1.911     2.075     2.159     0.248
+   clk_link   registers      756     2.388     2.635     3.109     0.721
+   in0_clk    registers      756     1.593     1.800     1.911     0.318
+   in1_clk    registers      755     1.414     1.743     1.865     0.450
+   in2_clk    registers      755     1.410     1.720     1.832     0.422
+   in3_clk    registers      758     1.312     1.623     1.749     0.437
+   spi_sclk   registers       87     1.425     1.581     1.705     0.280
+
+SRAM leads 0.762 to 0.837 ns (slot table 0.837), all nine inside the
+0.7 +/- 0.15 ns window, so the sram-lead row left signoff/pending; each
+forwarded clock comes 0.001 to 0.034 ns after its data registers. The
+clk_core skew (0.929 against 0.75 ns) and the input clocks' (0.318 to
+0.450 against 0.3 ns) stay open in signoff/pending's clock-skew row;
+clk_link, spi_sclk and every insertion delay meet.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - sign-10 (54a31fa, ECO resumed at 712e807)
+     - sign-12 (330516f, ECO resumed at ec48145)
+   * - Verdict
+     - SIGNOFF FAIL, 26 passed; crossings (configuration entry) and clocks (test-mode port skew)
+     - SIGNOFF PASS, 28 passed
+   * - clk_core port skew, capture / shift, slow (bar 1.2)
+     - 1.839 / 1.345
+     - 0.707 / 0.707
+   * - clk_core registers, insertion (skew)
+     - 2.541 to 3.511 (0.971)
+     - 2.477 to 3.406 (0.929)
+   * - clk_link registers, insertion (skew)
+     - 2.605 to 4.133 (1.528)
+     - 2.388 to 3.109 (0.721)
+   * - in0..in3_clk skew; spi_sclk
+     - 0.340, 0.452, 0.424, 0.424; 0.344
+     - 0.318, 0.450, 0.422, 0.437; 0.280
+   * - SRAM leads (window 0.55 to 0.85)
+     - 0.736 to 0.890
+     - 0.762 to 0.837
+   * - worst setup / hold, sign-off figures
+     - +0.120 / +0.086
+     - +0.144 / +0.099
+   * - ECO rounds
+     - 4
+     - 5
+   * - sign-off BIST power
+     - 107.95 mW
+     - 108.12 mW
+   * - worst func setup / hold with the fill
+     - -0.302 / -0.008 (capture, fast)
+     - -0.428 / +0.063 (shift, fast)
+
+BIST on the final netlist
+-------------------------
+
+After ``make signoff`` ended, in the run's folder and on its results,
+from 21:03 to about 21:18 at four threads::
+
+   make mbist-final THREADS=4
+
+   PASS  mbist-final: 9 of 9 macros pass, BIST_STATUS 41ff, slow-corner SDF on every timed standard cell and pad, SRAM access time from the model
+
+with the SRAMs' clock-to-output at the model's 1.0 ns (the slow-corner
+access time is about 5.2 ns), since Icarus matches no IOPATH to their bus
+paths (the run's own note). ``make views`` was not run on this layout.
