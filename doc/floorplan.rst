@@ -622,6 +622,12 @@ leads 0.736 to 0.890 ns. In the test modes the clk_link registers take
 the test clock through the link clock mux about 0.56 ns after their
 functional arrival, and sign-off's clk_core port skew fails at 1.839 ns
 in capture and 1.345 ns in shift against 1.2 ns (runs/sign-10.rst).
+sign-12, the repaired RTL with the test-clock chains and the multiplexer
+buffers, is signed off and reads on its final extraction clk_core 2.477 to
+3.406 ns (skew 0.929), clk_link 2.388 to 3.109 ns (skew 0.721),
+in0..in3_clk 0.318, 0.450, 0.422 and 0.437 ns, spi_sclk 0.280 ns and the
+SRAM leads 0.762 to 0.837 ns, all nine inside their window; sign-off's
+clk_core port skew is 0.707 ns in capture and in shift (runs/sign-12.rst).
 Read branch by branch on
 sign-02's final database (``flow/clock_branches.tcl``, runs/sign-02.rst),
 clk_core's skew comes from the gated branches: the tree builder brings
@@ -655,7 +661,8 @@ SKEW_MODE=capture`` (``flow/port_skew.tcl``) reads the arrivals at the
 registers on port paths in a test mode before sign-off, with the stage's
 parasitics, a global route of its own (``GLOBAL_ROUTE=1``) or the
 extraction of a routed database; the sign-off command's figure is the one
-that counts.
+that counts: 0.707 ns in capture and in shift at the slow corner on
+sign-12 (runs/sign-12.rst), against 1.2 ns.
 
 Timing closure
 --------------
@@ -710,7 +717,7 @@ database and cost two full reroutes.
 ECO rounds
 ~~~~~~~~~~
 
-Each round (``flow/eco_rounds.sh``, at most ``ECO_ROUNDS`` = 4) has two
+Each round (``flow/eco_rounds.sh``, at most ``ECO_ROUNDS`` = 6) has two
 sessions and a check. The first session (``flow/eco_timing.tcl``)
 extracts the database with the kit's OpenRCX rules and the sign-off via
 resistance, scales wire capacitance by 1.12 at the slow corner and 0.88 at
